@@ -1,0 +1,168 @@
+Design review
+=============
+
+The slice plan was reviewed against the requirements before design work, and
+each fault below was shown with a concrete failing case. A second review of the
+interface rules followed. Every fix is in the Slice interface or the Slice
+plan, and no requirement was eased. Bench runs are named by the ``+test=``
+argument of the slice testbench.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Each lookup held two writeback beats and two miss-command slots from
+       grant to result, so with four of each, hits over all banks reached only
+       two lines in five cycles (205 bits a cycle).
+     - serious
+     - A dirty victim is read by its own ``EVICT`` operation, which alone
+       reserves writeback space. Miss commands leave from an order FIFO that
+       cannot overflow.
+     - ``+test=workload``, ``FIGURE hit_bits_per_cycle`` at least 256
+   * - R2
+     - An 8-beat response FIFO was shorter than its credit loop, and hits
+       reached four lines in nine cycles (228 bits a cycle).
+     - serious
+     - Response FIFO of 10 beats.
+     - ``+test=workload``, response port never idle in the measured window
+   * - R3
+     - ``PF`` and ``WR`` lookups reserved the read-return path, so one request
+       a cycle filled the queues and ``req_ready`` fell after about 68 cycles.
+     - serious
+     - Only ``RD`` lookups and evicts use the read-return path.
+     - ``+test=workload``, alternating ``RD`` and ``PF`` hits at one request a
+       cycle with ``req_ready`` held high
+   * - R4
+     - The write bus was not reserved, so a prefetch install and a write
+       install to two banks one cycle apart drove it with two beats at once.
+     - serious
+     - Two cycles of write bus reserved for each install.
+     - ``+test=writes``, back-to-back fills and writes to different banks,
+       every line read back
+   * - R5
+     - A core whose fill-queue entries held prefetch misses could not have a
+       hit granted, its demand queue filled and ``req_ready`` fell for every
+       core for a memory round trip.
+     - serious
+     - A lookup without a free entry is granted with ``lk_alloc`` low. A hit
+       proceeds and a miss retries with nothing changed.
+     - ``+test=prefetch_flood``, hits of the flooding core within a latency
+       bound
+   * - R6
+     - A retried entry blocked its queue's head, so one core's hits ran at one
+       line every five cycles.
+     - serious
+     - The oldest eligible entry is granted, and only an older entry to the
+       same line holds a younger one.
+     - ``+test=workload``, one core's hits to four banks, and the pipeline
+       model (order)
+   * - R7
+     - With a pending way at RRIP 3 and no invalid way, a miss found no victim
+       and a priority encoder would overwrite the pending way.
+     - serious
+     - Ageing and victim choice skip pending ways, and a set without a
+       candidate answers retry.
+     - ``+test=pending_set``, and the pipeline model (ownership)
+   * - R8
+     - A full prefetch queue stalled the shared request port, and every
+       install woke every retried entry of its bank.
+     - serious
+     - A prefetch to a full queue is dropped and counted. A retried entry
+       wakes only on its own set's install or a free entry of its core.
+     - ``+test=prefetch_flood``, and the message model (deadlock)
+   * - R9
+     - A reset after three data flits of a ``WR`` made the next data flit a
+       header, possibly a ``CFG`` writing a random register.
+     - serious
+     - The reset domain covers the slice and both interfaces. No packet is
+       held across a reset, and transfers while ``rst_n`` is low are void.
+     - ``+test=reset``, reset in each cycle of a ``WR`` packet and a request
+       at the first ready edge
+   * - R10
+     - A dirty line with a double-bit error was written back unmarked and
+       came back as good data.
+     - serious
+     - Writeback beats carry their status, memory returns it as fill status,
+       and such a fill is installed poisoned.
+     - ``+test=errors``, double-bit error in a dirty line, evict and refetch
+   * - R11
+     - Nothing read ``lk_rsvd``, so synthesis would remove its registers and
+       the ECO would add flops to the one-cycle loop.
+     - minor
+     - ``lk_rsvd`` kept in registers to the E4 to E5 stage, spares beside
+       ``u_repl``.
+     - ECO run, frozen-database check and 3% instance count
+   * - R12
+     - The centre cut carries about 1,890 wires, which filled 99% of M5 and M7
+       in a 70 um spine.
+     - minor
+     - Spine of about 90 um planned from that cut.
+     - first global route of the top, overflow and congestion map
+   * - R13
+     - A 4.32 um height rule and a 12 um channel left the north banks half an
+       M6 track off.
+     - minor
+     - Bank height and north offset are multiples of 8.64 um, with an
+       8.64 um channel.
+     - floorplan script of the top asserts the grid, routing check of the top
+
+Interface review
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix in the specification
+     - covered by
+   * - S1
+     - A write install released its fill-queue entry while the victim's
+       ``WRITEBACK`` still waited on ``miss_``. A new miss reused the entry,
+       and the waiting pointer then sent the new victim's address.
+     - serious
+     - A fill-queue entry and its writeback id are released only when the
+       install is done, the ``WRITEBACK`` (if any) has been accepted and the
+       last writeback beat has left.
+     - ``+test=backpressure``, ``WR`` misses with dirty victims while
+       ``miss_ready`` and ``wb_ready`` are held low
+   * - S2
+     - A miss retried for lack of a fill-queue entry could wait forever when
+       the entry freed before the retry result arrived.
+     - serious
+     - Eligibility follows present state. A retry for lack of an entry waits
+       for a free entry of its core. A retry on a pending line or set waits
+       for an install to its bank and set completed since its grant.
+     - ``+test=pending_set``, and the pipeline model (deadlock)
+   * - S3
+     - Evicts had no stated order, so an older writeback of a line could
+       reach memory after a newer one and overwrite it.
+     - serious
+     - Evicts are granted in lookup-result order, and writeback data follows
+       command order.
+     - ``+test=writes``, one line written, evicted, refetched, written and
+       evicted again, then read
+   * - S4
+     - It was open whether a fill with status corrected is poisoned, which
+       would turn a corrected error into a permanent uncorrectable one.
+     - minor
+     - Only an uncorrectable or bad-request fill is poisoned. A corrected fill
+       is installed with normal check bits.
+     - ``+test=errors``, refetch of a line evicted as corrected
+
+Protocol models
+---------------
+
+The message model and the bank pipeline model are pending. Their faults,
+with their counterexamples and the tests made from them, will be listed here.

@@ -1,0 +1,426 @@
+Slice plan
+==========
+
+The slice ``l3_slice`` is one 128 KB slice of the shared L3 of an eight-core
+processor, built in ASAP7 for one 800 MHz clock. Its spine queues the requests of
+eight cores, arbitrates them by weights that follow each core's contention and
+prefetch accuracy, encodes check bits and stages responses, fills and
+writebacks. Four bank partitions of 32 KB hold tags, data and check bits. What
+the ports and registers do is specified in the Slice interface. This plan gives
+the structure, the layout and the budgets behind it, and derives the main sizes
+and margins.
+
+Every timing and power figure below that rests on the SRAM macros is an
+estimate, because the kit gives the macros a typical view only. Such figures
+are marked (est.).
+
+Design
+------
+
+The design has two levels. The bank partition ``l3_bank`` is hardened once and
+placed four times in ``l3_slice``. Its instances are ``u_bank_nw``,
+``u_bank_ne``, ``u_bank_sw`` and ``u_bank_se``, for banks 0 to 3 of address bits
+[10:9]. The sizing parameter ``QUEUE_DEPTH`` (2, and 1 to 3 allowed after the
+first synthesis) sets the entries of each queue and of each core's fill queue.
+
+.. list-table:: Spine units
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - module
+     - instance
+     - function
+   * - ``l3_req_in``
+     - ``u_req_in``
+     - two-entry skid buffer, flit decode, write-flit assembly, routing of
+       ``CFG`` flits
+   * - ``l3_cfg``
+     - ``u_cfg``
+     - configuration registers
+   * - ``l3_queue``
+     - ``g_core[i].u_demand_queue``, ``g_core[i].u_prefetch_queue``
+     - ``QUEUE_DEPTH`` entries in age order, kept until the lookup result
+   * - ``l3_fill_queue``
+     - ``g_core[i].u_fill_queue``
+     - ``QUEUE_DEPTH`` entries that follow a miss from its result to its
+       install and writeback
+   * - ``l3_write_buffer``
+     - ``u_write_buffer``
+     - four lines of write data
+   * - ``l3_counters``
+     - ``u_counters``
+     - contention and accuracy counters, effective weights
+   * - ``l3_arbiter``
+     - ``u_arbiter``
+     - one grant a cycle, reservation table and credits
+   * - ``l3_ecc_encode``
+     - ``u_ecc_encode``
+     - four (72,64) encoders on the write bus, poisoning and injection
+   * - ``l3_fill_in``
+     - ``u_fill_in``
+     - one line of fill staging
+   * - ``l3_rsp_out``
+     - ``u_rsp_out``
+     - response FIFO of 10 beats and the response port
+   * - ``l3_wb_out``
+     - ``u_wb_out``
+     - writeback FIFO of 4 beats and the writeback port
+   * - ``l3_miss_out``
+     - ``u_miss_out``
+     - miss port and its order FIFO of 2 x 8 x ``QUEUE_DEPTH`` fill-queue
+       pointers
+   * - ``l3_ring``
+     - ``u_ring``
+     - the two ring stages, 608 flops, neither reset nor gated
+   * - ``l3_reset``
+     - ``u_reset``
+     - reset retiming and distribution to the spine and the banks
+
+.. list-table:: Bank units
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - module
+     - instance
+     - function
+   * - ``l3_bank_control``
+     - ``u_control``
+     - input register, operation sequencing, init walk, ``res_`` register,
+       kept ``lk_rsvd`` registers
+   * - ``l3_tag_array``
+     - ``u_tag``
+     - tag macro behind ``l3_sram_tag`` (``u_tag/sram``), compare and victim
+       state
+   * - ``l3_repl``
+     - ``u_repl``
+     - RRIP and prefetched bits of 64 sets x 8 ways in 1,536 flops, one clock
+       gate a set (``set_state[i].gate``)
+   * - ``l3_data_array``
+     - ``u_data``
+     - data macros behind ``l3_sram_data`` (``data_macro[k].sram``, k 0 to
+       7), check macros behind ``l3_sram_check`` (``check_macro[g].sram``, g
+       0 and 1), four (72,64) decoders (``decode``) and the ``rd_`` register
+   * - ``l3_clock_gate``
+     - in each unit
+     - wrapper of the kit's clock gate, test enable on ``scan_en``
+
+Pipeline
+--------
+
+Edges are counted from the edge E0 at which the request port accepts the
+request. A ``RD`` hit without contention runs as follows.
+
+.. list-table:: Hit pipeline
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - edge
+     - register
+     - work in the cycle before the edge
+   * - E0
+     - ``u_req_in``
+     - flit arrives from the north pins (652 ps inside the slice)
+   * - E1
+     - queue entry
+     - decode, queue select
+   * - E2
+     - bank request register
+     - arbitration and reservation, grant
+   * - E3
+     - bank input register
+     - spine to bank pins (0.80 ns budget)
+   * - E4
+     - tag macro address
+     - bank input to tag macro
+   * - E5
+     - tag row write, ``l3_repl``, beat-0 data and check addresses,
+       ``res_`` register
+     - tag read, compare, victim choice, replacement update, data macro
+       address (about 850 ps (est.))
+   * - E6
+     - bank ``rd_`` register, beat-1 data addresses
+     - data read and correction of beat 0
+   * - E7
+     - spine read-return register
+     - bank pins to spine (0.80 ns budget)
+   * - E8
+     - response output register
+     - response FIFO bypass
+   * - E9
+     - mesh stop
+     - response pins to the mesh (560 ps budget)
+
+The mesh samples beat 0 at E9 against a limit of E10, and beat 1 at E10. The
+bound holds because every edge from E0 to E9 is one register stage, no stage
+waits on another operation when the bank, the read-return path and the response
+port are free, and the two bank crossings each have a whole stage (E2 to E3 and
+E6 to E7). The one cycle of margin is kept for a retimed stage if a macro path
+misses once the macros have real timing views.
+
+The tag row has no write mask, so every operation reads its row at E4 and writes
+the changed row at E5. A bank accepts one operation every other cycle, so the
+next operation reads at the previous one's E6 or later and sees the write
+without a bypass. The replacement state of the set is read by the registered
+set index between E3 and E4 into 24 flops, and the update is computed and
+written between E4 and E5. The previous operation in the bank writes at this
+operation's E3 edge, so the early read already sees it. Reading one cycle
+ahead of the plan's first version takes the 64-way read (about 300 ps) out of
+the one-cycle loop, which is then tag read, compare, victim choice and RRIP
+update, about 780 ps (est.).
+
+Memories
+--------
+
+.. list-table:: Macros of one bank
+   :header-rows: 1
+   :widths: 20 8 14 58
+
+   * - macro
+     - count
+     - size (um)
+     - organization
+   * - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.8
+     - tags and state, row = set, way w in bits [32w+31:32w] as three zero
+       bits, 2-bit state and 27-bit tag
+   * - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - data, ways 0 to 3 in macros 0 to 3 and ways 4 to 7 in macros 4 to 7,
+       row = {set, way[1:0]}, macro k of a group holds line bits
+       [128k+127:128k], so beat 0 is in macros 0 and 1 of the group and beat 1
+       in macros 2 and 3
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - check bits, macro 0 for ways 0 to 3 and macro 1 for ways 4 to 7, row =
+       {set, way[1:0]}, beat 0 in bits [31:0] and beat 1 in [63:32]
+
+The slice has 44 macros. A bank's macro area is 8 x 1,404.48 + 2 x 702.24 +
+1,556.10 = 14,196 um2. The project writes the simulation model of each macro
+because the kit ships none for the tag macro.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank outline is 120.96 x 259.2 um (31,353 um2), taller than wide. The width
+is 70 x 1.728 um and the height 30 x 8.64 um. A multiple of 1.728 um is a whole
+number of M1, M3 (36 nm), M5 (48 nm) and M7 (64 nm) pitches, and a multiple of
+8.64 um is a whole number of rows (270 nm) and M6 pitches (64 nm), so a mirrored
+copy lands on every track. At the planned 2,400 um2 of cells, utilization is
+(14,196 + 2,400) / 31,353 = 52.9%, against the starting target of 53%. The
+outline is recomputed once from the first synthesis and then frozen.
+
+The macros stand in three columns along the outer edge, each 3 x 84 = 252 um
+tall. The first two columns hold data macros 0 to 5, and the third holds data
+macros 6 and 7 and the two check macros. The kit puts the macro pins on the
+macro's west edge, so in the bank master (placed R0 as the west bank) the macros
+are placed MY with their pins toward the logic. Each column has a pin-access
+channel on its pin side. Signals from the outer columns cross the inner ones on
+M5 and M6, since the macros block only M1 to M4.
+
+The tag macro and ``u_repl`` sit at mid-height next to the pin edge, so the
+compare-to-update loop is short. The decoders sit between the read multiplexer
+and the ``rd_`` pins. All bank pins (about 660) are on the spine-facing edge,
+on M4 and M6.
+
+Slice
+~~~~~
+
+``u_bank_nw`` and ``u_bank_sw`` are placed R0 on the west, and ``u_bank_ne`` and
+``u_bank_se`` MY on the east, so every bank's pins face the spine. The channel
+between the north and south banks is 8.64 um (12 um allowed), so the north banks
+start at y = 267.84 um, a multiple of 8.64 um. The spine is 89.856 um wide (52 x
+1.728 um). The slice outline is 331.776 x 527.04 um (0.175 mm2).
+
+The spine width is set by the wires that cross the cut between the centre units
+and the north banks.
+
+.. list-table:: Vertical wires at the centre cut
+   :header-rows: 1
+   :widths: 60 40
+
+   * - signal group
+     - wires
+   * - ring segment
+     - 304
+   * - request fan-out
+     - 66
+   * - write buffer to the encoders
+     - 256
+   * - two banks' ``rd_``
+     - 520
+   * - read return to the response FIFO
+     - 272
+   * - write bus (``wr_data``, ``wr_check``)
+     - 288
+   * - two banks' ``lk_`` and ``res_``
+     - 186
+   * - total
+     - 1,892
+
+In 89.856 um there are 1,872 M5 and 1,404 M7 tracks. With about a quarter of
+them taken by power straps and the spine's own wiring, the cut fills about 80%
+of the rest. A 70 um spine would have filled 99%.
+
+The top routes only M7 over the banks, north-south, so every port lies within
+the spine's x range. The north edge carries ``req_``, ``rsp_`` and ``ring_in``
+(644 pins). The south edge carries ``ring_out``, ``miss_``, ``fill_``, ``wb_``
+(918 pins) and ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``
+(99 pins). Pins are on M5 and M7. Each ``ring_out`` bit sits at the x of its
+``ring_in`` bit, so slices abut.
+
+The request input, write buffer and response FIFO sit in the north third of the
+spine, the queues, arbiter and encoders in the centre, and fill staging,
+writeback and miss FIFOs in the south third. Ring stage one sits a third of the
+way down and stage two at two thirds. ``u_reset`` takes ``rst_n`` at the south
+edge.
+
+Clocking
+--------
+
+The slice has one clock, ``clk``, with a period of 1.25 ns in ``func`` and 10 ns
+in ``shift``. Its tree enters at the south edge and runs up the spine to the
+four bank clock pins and the spine's registers. The top tree is balanced to the
+insertion delay that the bank's timing view reports at its clock pin. Inside
+the bank the macros are clocked from the register tree.
+
+Clock gates sit behind ``l3_clock_gate`` on the kit's gate, with ``scan_en`` as
+test enable. ``u_repl`` has one gate a set. The spine gates its queue entries,
+FIFO entries and write-buffer lines by the same rule, one gate for each register
+group that loads under one enable. The ring stages are not gated.
+
+Power
+-----
+
+The bank uses M1 and M2 rails along the rows, M5 straps over cells and macros
+(the macros' supply pins are M4 stripes), and M6 straps, which are its supply
+pins. The top adds M7 straps that land on the banks' M6 straps, and an M8 and
+M9 mesh fed at bump sites of 16 um on a 50 um pitch for each rail. M8 and M9
+carry power only.
+
+Static IR drop is limited to 2.5% a rail in all. Because the drops of the two
+levels add, 0.7% is given to the bank and 1.8% to the top. For IR analysis every
+data macro is counted as accessed at 5 mW and every check and tag macro at 3 mW,
+so a bank's macros draw 8 x 5 + 2 x 3 + 3 = 49 mW (est.) and the slice's 196 mW
+(est.). With the cells the slice is planned at about 1.6 W/mm2 (est.).
+
+Timing budgets
+--------------
+
+Timing is signed off at SS, 0.63 V, 100 C, with 5% OCV, and hold also at FF.
+The macros have only a typical view, so their arcs carry a 10% derate instead of
+5%. Setup uncertainty is 38 ps and hold uncertainty 8 ps.
+
+.. list-table:: Boundary budgets in func
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - boundary
+     - external delay
+     - left inside (1.25 ns less delay and 38 ps)
+   * - north ports ``req_``, ``rsp_``
+     - 560 ps
+     - 652 ps
+   * - south ports ``miss_``, ``fill_``, ``wb_``, ``rst_n``
+     - 500 ps
+     - 712 ps
+   * - ring segment
+     - 440 ps
+     - 772 ps
+   * - bank inputs and outputs
+     - 800 ps
+     - 412 ps
+
+The ring's port-to-stage paths need about 160 ps inside the slice (est.). The
+bank budgets are checked once more by flat timing of the slice with extracted
+parasitics across both levels.
+
+Scan
+----
+
+Every flop except those inside the macros is scanned. Chains are stitched by
+location after placement, about 500 flops each. A bank has 6 chains on its own
+``scan_`` ports, and the spine has 24, so the slice has 48. Shift runs at
+100 MHz.
+
+Late change
+-----------
+
+After sign-off a second rule for promoting a prefetched line on a demand hit
+arrives as an RTL patch to the bank, selected by ``lk_rsvd``. It lands in the
+one-cycle replacement loop and is applied as an ECO on the signed-off bank with
+the outline, pins and four placements unchanged and at most 3% of the bank's
+instances changed. The plan prepares it three ways.
+
+- ``lk_rsvd`` is carried in kept registers to the E4 to E5 stage, so the ECO
+  needs no new flops in the loop.
+- Spare gates and spare scan flops are placed beside ``u_repl``.
+- The loop paths keep at least 10% of the period (125 ps) as slack. At about
+  780 ps (est.) they have about 430 ps.
+
+Derived sizes and margins
+-------------------------
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - figure
+     - value
+     - derivation
+   * - bank macro area
+     - 14,196 um2
+     - section Memories
+   * - bank utilization
+     - 52.9% (target 53%)
+     - section Floorplan, at 2,400 um2 of cells
+   * - spine cut
+     - 1,892 wires, about 80%
+     - section Floorplan
+   * - hit latency
+     - E9 (limit E10)
+     - section Pipeline
+   * - response credit loop
+     - 10 beats
+     - below
+   * - bank pin-to-flop time
+     - 412 ps
+     - section Timing budgets
+   * - replacement loop slack
+     - about 430 ps (est.), 125 ps required
+     - section Late change
+
+The response FIFO's space is reserved at grant (E2). Beat 0 leaves at E9 and
+beat 1 at E10. The credit return is registered before it crosses the spine,
+because ``rsp_ready`` arrives 560 ps into the cycle, so beat 0's credit serves
+the grant at E11 and beat 1's the grant at E12. With a ``RD`` grant every other
+cycle, a grant finds the credits of its own line and of the four lines granted
+in the 8 cycles before it still held, 5 x 2 = 10 beats. A FIFO of 10 beats
+therefore sustains one beat a cycle with no beat to spare.
+
+Verification
+------------
+
+The slice testbench is written from the Slice interface and checks against a
+transaction-level reference model. Its runs are ``workload`` (sustained hits
+over all banks and cores, throughput and power activity), ``latency``,
+``ring``, ``miss_fill``, ``writes``, ``errors``, ``config``,
+``backpressure``, ``reset``, ``prefetch_flood``, ``pending_set`` and
+``same_set``. It prints ``FIGURE hit_bits_per_cycle``, ``FIGURE
+hit_latency_cycles`` and ``FIGURE ring_latency_cycles``. Two protocol models,
+one of the messages and one of the bank pipeline, check ownership, data, order
+and deadlock. Their results are listed in the Design review, section Protocol
+models.
+
+Status
+------
+
+Every cell count here is an estimate until the first synthesis. The plan
+expects 11,000 to 15,000 cells for a bank and 17,000 to 20,000 for the top at
+``QUEUE_DEPTH`` 2. The timing and power figures marked (est.) rest on the
+typical-only macro views, and no layout run has been made yet.
