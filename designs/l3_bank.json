@@ -1,0 +1,91 @@
+{
+  "top": "l3_bank",
+  "files": [
+    "rtl/l3_pkg.sv",
+    "rtl/l3_clock_gate.sv",
+    "rtl/l3_sram_tag.sv",
+    "rtl/l3_sram_data.sv",
+    "rtl/l3_sram_check.sv",
+    "rtl/l3_ecc_decode.sv",
+    "rtl/l3_repl.sv",
+    "rtl/l3_tag_array.sv",
+    "rtl/l3_data_array.sv",
+    "rtl/l3_bank_control.sv",
+    "rtl/l3_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "l3_slice_tb",
+    "files": [
+      "rtl/l3_ring.sv",
+      "rtl/l3_reset.sv",
+      "rtl/l3_cfg.sv",
+      "rtl/l3_ecc_encode.sv",
+      "rtl/l3_fill_in.sv",
+      "rtl/l3_rsp_out.sv",
+      "rtl/l3_wb_out.sv",
+      "rtl/l3_req_in.sv",
+      "rtl/l3_queue.sv",
+      "rtl/l3_fill_queue.sv",
+      "rtl/l3_write_buffer.sv",
+      "rtl/l3_counters.sv",
+      "rtl/l3_arbiter.sv",
+      "rtl/l3_miss_out.sv",
+      "rtl/l3_slice.sv",
+      "model/l3_model.sv",
+      "tb/l3_slice_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "instance": "dut.u_bank_nw",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ring",
+      "+test=miss_fill",
+      "+test=writes",
+      "+test=errors",
+      "+test=config",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=prefetch_flood",
+      "+test=pending_set",
+      "+test=same_set"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/l3_model.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/l3_bank.mk",
+    "sdc": [
+      "constraints/l3_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,55 @@
+BANK_BUILD := $(BUILD)/l3_bank
+BANK_FLOW := flow/l3_bank
+BANK_RTL ?= rtl/l3_pkg.sv rtl/l3_bank.sv rtl/l3_bank_control.sv rtl/l3_tag_array.sv rtl/l3_repl.sv \
+  rtl/l3_data_array.sv rtl/l3_ecc_decode.sv rtl/l3_sram_tag.sv rtl/l3_sram_data.sv rtl/l3_sram_check.sv \
+  rtl/l3_clock_gate.sv
+BANK_SDC_FILES := constraints/l3_bank.sdc constraints/l3_bank.func.sdc constraints/l3_bank.shift.sdc
+
+# outline
+# The height holds three data macros of 84 um and is a multiple of 8.64 um. The width, a multiple
+# of 1.728 um, sets the starting utilization near 53%: 14,196 um2 of macros and about 1,620 um2
+# of cells with their scan flops and taps over 114.048 x 259.2 um.
+export BANK_BUILD
+export BANK_SDC := constraints/l3_bank.func.sdc
+export BANK_WIDTH ?= 114.048
+export BANK_HEIGHT ?= 259.2
+export BANK_REPL_PATH ?= u_repl
+export BANK_M6_PITCH ?= 4.32
+export BANK_M6_OFFSET ?= 1.08
+export BANK_SCAN_CHAINS ?= 6
+export BANK_PLACE_DENSITY ?= 0.62
+
+bank_settings = $(BANK_WIDTH) $(BANK_HEIGHT) $(BANK_REPL_PATH) $(BANK_M6_PITCH) $(BANK_M6_OFFSET) $(BANK_SCAN_CHAINS) $(BANK_PLACE_DENSITY) $(THREADS)
+
+.PHONY: synth-bank floorplan-bank scan-bank power-bank global-place-bank place-bank picture-bank equiv-bank ci-bank
+
+# synthesis
+synth-bank: $(BANK_BUILD)/1_synth.stamp
+$(BANK_BUILD)/1_synth.stamp: FORCE
+	$(call run_stage,synth-bank,$@,$(BANK_RTL) $(BANK_SDC_FILES) tools/synth.tcl,$(BANK_RTL) $(THREADS),$(BANK_BUILD)/1_synth.v,$(call synthesize,l3_bank,$(BANK_SDC),$(BANK_BUILD)/1_synth.v,$(BANK_BUILD)/reports,$(BANK_RTL)) > $(BANK_BUILD)/1_synth.log 2>&1 || { tail -20 $(BANK_BUILD)/1_synth.log; false; })
+
+# layout stages
+# Words: target, script, previous stage, this stage. Each stage reads the previous stage's saved
+# netlist or database and saves its own database, DEF and netlist.
+define bank_stage
+$(1): $$(BANK_BUILD)/$(4).stamp
+$$(BANK_BUILD)/$(4).stamp: $$(BANK_BUILD)/$(3).stamp FORCE
+	$$(call run_stage,$(1),$$@,$$(wildcard $$(BANK_BUILD)/$(3).odb $$(BANK_BUILD)/$(3).v) $$(BANK_FLOW)/libraries.tcl $$(BANK_FLOW)/$(2).tcl $$(BANK_SDC_FILES) tools/layout_stage.tcl,$$(bank_settings),$$(BANK_BUILD)/$(4).odb,$$(call layout,$$(BANK_FLOW)/$(2).tcl,$$(BANK_BUILD)/$(4).log) || { tail -30 $$(BANK_BUILD)/$(4).log; false; })
+endef
+$(eval $(call bank_stage,floorplan-bank,floorplan,1_synth,2_1_floorplan))
+$(eval $(call bank_stage,scan-bank,scan,2_1_floorplan,2_2_scan))
+$(eval $(call bank_stage,power-bank,power,2_2_scan,2_3_power))
+$(eval $(call bank_stage,global-place-bank,global_place,2_3_power,3_1_global_place))
+$(eval $(call bank_stage,place-bank,place,3_1_global_place,3_place))
+
+# picture
+picture-bank: $(BANK_BUILD)/picture.stamp
+$(BANK_BUILD)/picture.stamp: $(BANK_BUILD)/3_place.stamp FORCE
+	$(call run_stage,picture-bank,$@,$(BANK_BUILD)/3_place.def $(BANK_FLOW)/picture.tcl,$(THREADS),$(BANK_BUILD)/3_place.png,BANK_PICTURE_STAGE=3_place $(call picture,$(BANK_FLOW)/picture.tcl,$(BANK_BUILD)/picture.log) && test -s $(BANK_BUILD)/3_place.png)
+
+ci-bank: place-bank
+
+# equivalence of the placed netlist with the RTL
+equiv-bank: $(BANK_BUILD)/equivalence.stamp
+$(BANK_BUILD)/equivalence.stamp: $(BANK_BUILD)/3_place.stamp FORCE
+	$(call run_stage,equiv-bank,$@,$(BANK_RTL) $(BANK_BUILD)/3_place.v,$(THREADS),$(BANK_BUILD)/equivalence/report.json,$(call equivalence,l3_bank,$(BANK_RTL),$(BANK_BUILD)/3_place.v,$(BANK_BUILD)/equivalence,scan_out,scan_en))

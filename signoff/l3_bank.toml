@@ -1,0 +1,43 @@
+include = "signoff/l3_bank.limits.toml"
+design = "designs/l3_bank.json"
+patience = 3
+
+[files]
+synth = "build/l3_bank/1_synth.v"
+def = "build/l3_bank/6_final.def"
+gds = "build/l3_bank/6_final.gds"
+
+# bank ports, from the plan's partition budget
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.80]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l3_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l3_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/sram/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
