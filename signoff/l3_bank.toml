@@ -16,6 +16,15 @@ output_ns = [0.0, 0.80]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
+# scan shift keeps the functional budgets at its slower clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.80]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/l3_bank.func.sdc"]

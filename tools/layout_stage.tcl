@@ -13,6 +13,20 @@ switch [file rootname [file tail $script]] {
   place {
     check_run {placement power_grid clocked timed}
   }
+  detailed_route {
+    # As below. The technology LEF also gives M5 and Pad density limits, which no step of the
+    # router keeps (DRT-9890); the bank gets no metal fill.
+    check_run -allow {STA-1122 STA-1556 GRT-0041 DRT-9890} {placement power_grid clocked timed}
+  }
+  clock_tree - global_route - final {
+    # These stages load the slow and the fast corner. The kit's fast RVT XOR and XNOR cells have
+    # non-unate arcs that the slow ones lack, and the timer passes them by (STA-1122); the unate
+    # arcs of both corners remain. The checks at the end name no corner and take the first, the
+    # slow one (STA-1556); the stages report both corners themselves. The grid's M5 straps end
+    # 23 nm past the north and south edges, where they enclose the vias of the edge rails, and the
+    # global router names each of them (GRT-0041).
+    check_run -allow {STA-1122 STA-1556 GRT-0041} {placement power_grid clocked timed}
+  }
   default {
     check_run {clocked timed}
   }

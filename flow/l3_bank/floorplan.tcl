@@ -72,8 +72,11 @@ foreach macro $data_macros slot $slots {
   lassign $slot column row
   place_macro -macro_name $macro -location [list [column_x $column] [row_y $row]] -orientation MY -exact
 }
+# The two check macros are held 2.4 um apart, halfway into the gaps beside them. Abutted, the
+# wire into rd_out[0], 48 nm above the lower macro's edge, broke M4 spacing to that macro.
 set check_height 42.0
-foreach macro $check_macros offset [list $check_height 0.0] {
+set check_gap 2.4
+foreach macro $check_macros offset [list [expr {$check_height + $check_gap / 2}] [expr {-$check_gap / 2}]] {
   place_macro -macro_name $macro -location [list [column_x 2] [expr {[row_y 1] + $offset}]] \
     -orientation MY -exact
 }
@@ -95,9 +98,12 @@ foreach macro [concat $data_macros $check_macros $tag_macros] {
 }
 
 # replacement state region
-# The flops and clock gates of l3_repl are held in a region that wraps the west, north and south
-# sides of the tag macro, so the compare-to-update loop stays short. Its area is the module's at
-# 60% density, counted with the scan flops that replace its flops after the floorplan.
+# The flops and clock gates of l3_repl are held in a region along the north and south sides of
+# the tag macro, so the compare-to-update loop stays short. Its area is the module's at 60%
+# density, counted with the scan flops that replace its flops after the floorplan. The strip
+# between the check macros and the tag macro is left to the wires of both, since every signal of
+# the middle band crosses the macros on M6 alone, and global routing overflowed there when the
+# region filled the strip too.
 set repl_path $::env(BANK_REPL_PATH)
 set dbu [$block getDbUnitsPerMicron]
 set repl_area 0.0
@@ -118,9 +124,7 @@ if {![llength $repl_insts]} {
 set halo 2.0
 set repl_left [expr {$columns_right + $halo}]
 set repl_right [expr {$width - $halo}]
-set strip_width [expr {$tag_x - $halo - $repl_left}]
-set strip_area [expr {$strip_width * $tag_height}]
-set band [expr {max(4.0, ($repl_area / 0.6 - $strip_area) / 2.0 / ($repl_right - $repl_left))}]
+set band [expr {max(4.0, $repl_area / 0.6 / 2.0 / ($repl_right - $repl_left))}]
 set repl_bottom [expr {$tag_y - $halo - $band}]
 set repl_top [expr {$tag_y + $tag_height + $halo + $band}]
 set region [odb::dbRegion_create $block repl_region]
@@ -130,7 +134,6 @@ proc micron_box {region x1 y1 x2 y2} {
   odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
-micron_box $region $repl_left [expr {$tag_y - $halo}] [expr {$tag_x - $halo}] [expr {$tag_y + $tag_height + $halo}]
 micron_box $region $repl_left $repl_bottom $repl_right [expr {$tag_y - $halo}]
 micron_box $region $repl_left [expr {$tag_y + $tag_height + $halo}] $repl_right $repl_top
 set group [odb::dbGroup_create $region repl_group]

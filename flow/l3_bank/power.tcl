@@ -20,7 +20,10 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 pairs start 2.7 um in, so that the last pair ends 3 um short of the pin edge. At an
+# offset of 0.3 um the last VDD strap stood 96 nm from the edge, and the vias of its rails broke
+# M4 spacing to the pins there.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(BANK_M6_PITCH) \
   -offset $::env(BANK_M6_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,0 +1,15 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are in
+ps. The placed trial's slacks rest on ideal clocks and wires estimated from the
+placement, and the first pass's come from sign-off with extracted parasitics.
+Area is the design area with the macros, and utilization is that area over
+the die.
+
+======================  ================  =======  =====  ================  ========  =========  ==================
+run                     stage reached     WNS      TNS    hold              overflow  DRC count  area
+======================  ================  =======  =====  ================  ========  =========  ==================
+``bank_trial``          placement         +196.8   0      +14.8 (SS)        not run   not run    15,957 um2 (54%)
+``bank_first_pass``     GDS and views     +164.1   0      +6.2 (FF)         174       0          16,326 um2 (55%)
+======================  ================  =======  =====  ================  ========  =========  ==================
