@@ -31,6 +31,7 @@ include tools/tools.mk
 include flow/l3_bank.mk
 -include flow/l3_slice.mk
 -include formal/model.mk
+-include checks/checks.mk
 
 ci: ci-bank equiv-bank
 

@@ -122,6 +122,6 @@ module l3_rsp_out
   end
 
   // the arbiter reserves every beat at grant, so a push always finds room
-  push_room: assert property (@(posedge clk) disable iff (!rst_n) !(push && rsp_valid && stored == COUNT_WIDTH'(SLOTS)));
+  push_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && rsp_valid && stored == COUNT_WIDTH'(SLOTS)));
 
 endmodule

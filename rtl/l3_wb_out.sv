@@ -122,6 +122,6 @@ module l3_wb_out
   end
 
   // every evict reserves its two beats at grant, so a push always finds room
-  push_room: assert property (@(posedge clk) disable iff (!rst_n) !(push && wb_valid && stored == COUNT_WIDTH'(SLOTS)));
+  push_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && wb_valid && stored == COUNT_WIDTH'(SLOTS)));
 
 endmodule

@@ -46,3 +46,22 @@ equivalence = rm -rf $(4) && mkdir -p $(4)/in && \
 # alias that the landing checks name
 .PHONY: eqcheck-bank
 eqcheck-bank: equiv-bank
+
+# project checks
+# The layout tool runs the check scripts under checks/ and the timer traces the scan chains and
+# counts cells. Words: script, log.
+CHECK_LAYOUT = laypnr -threads $(THREADS) -no_init -no_splash -exit
+check_layout = $(CHECK_LAYOUT) -log $(2) $(1) > /dev/null; status=$$?; \
+  grep -vE '^(generated-by|read |\[INFO|\[WARNING|Warning)' $(2) | grep -vE '^ *$$'; test $$status = 0
+TIMER = sta -no_init -no_splash -exit
+check_timer = $(TIMER) $(1) > $(2) 2>&1; status=$$?; grep -vE '^Warning' $(2) | tail -20; test $$status = 0
+
+# scan shift
+# Words: top, work folder, chain count, netlists.
+scan_shift = tools/scan_shift.sh $(1) $(2) $(3) $(4)
+
+# four-state reset check
+# Words: work folder, sources. Only exit 0 with the summary line passes.
+xprop = mkdir -p $(1) && $(SIMULATOR) --top xprop_tb --threads $(THREADS) $(2) tests/xprop/xprop_tb.sv > $(1)/xprop.log 2>&1; \
+  status=$$?; grep -E '^(xprop|h\+|ERROR|.*error:)|Scope' $(1)/xprop.log | head -30; \
+  grep -q '^xprop: ' $(1)/xprop.log && test $$status = 0

@@ -1,0 +1,73 @@
+set platform $::env(PLATFORM_DIR)
+set library $platform/lib/NLDM
+set top $::env(FLAT_TOP)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set tag [dict get {slow SS fast FF} $corner]
+
+foreach file [concat $::env(FLAT_NETLISTS) [dict values $::env(FLAT_SPEF)]] {
+  if {![file exists $file]} {
+    error "no file $file"
+  }
+}
+
+# views of one corner
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach vt {LVT RVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA} {
+    read_liberty [lindex [lsort [glob $library/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
+  }
+  read_liberty [glob $library/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
+}
+foreach macro {fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
+  read_lef $platform/lef/$macro.lef
+  read_liberty $library/$macro.lib
+}
+
+# both levels, the banks as their netlist
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $top
+
+# parasitics
+# Each bank instance reads the bank's SPEF under its own path.
+dict for {path spef} $::env(FLAT_SPEF) {
+  if {$path eq "top"} {
+    read_spef $spef
+  } else {
+    read_spef -path $path $spef
+  }
+}
+
+# constraints
+# The port delays count from the mean clock arrival of the built tree.
+# The slice's SDC has no macro, so the bank's derate of the typical-only macro views is
+# repeated here for the macros inside the banks.
+set ::clock_tree_built 1
+read_sdc constraints/$top.$mode.sdc
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram_256x64}]
+set_propagated_clock [all_clocks]
+
+# unannotated nets
+report_parasitic_annotation -report_unannotated
+
+# slack
+set checks [expr {$corner eq "slow" ? {max min} : {min}}]
+set failed 0
+foreach check $checks {
+  set name [dict get {max setup min hold} $check]
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd $check]]
+  puts [format "%s %s %s: worst slack %.1f ps" $mode $corner $name $slack]
+  report_checks -path_delay $check -group_path_count 5 -digits 1 -fields {slew cap fanout}
+  if {$slack < 0} {
+    incr failed
+  }
+}
+if {$failed} {
+  error "negative slack in $mode at the $corner corner"
+}

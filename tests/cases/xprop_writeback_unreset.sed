@@ -1,0 +1,1 @@
+s/^      wb_valid <= 1'b0;$/      wb_valid <= wb_valid;/
