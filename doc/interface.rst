@@ -235,6 +235,11 @@ A ``CFG`` flit carries a register index in bits [39:32] and a value in bits
 [31:0]. Its other bits are ignored, including core and tag. It gets no
 response.
 
+A ``RD`` whose demand queue is full waits at the port. While it waits, the
+next flit may pass it if that flit is a ``RD`` of another core, a ``PF`` or a
+``CFG``, so one core's full queue does not stop the others. A ``WR`` header and
+its data flits never pass a waiting flit.
+
 The slice does not check that a core's transaction tags are unique. It returns
 the tag, and the mesh stop matches responses by core and tag.
 
@@ -391,6 +396,10 @@ beat of another line between them. Gaps are allowed. Each beat carries a
 status. ``fill_ready`` is low while the slice's one line of fill staging is
 occupied, and the staging frees when the install of that line is granted.
 
+Lines may return in any order, since each beat carries its fill id. The
+memory side answers a ``FETCH`` only once it holds the data of every earlier
+``WRITEBACK`` of the same line, so that the fill returns the written data.
+
 A fill for a fill id without an outstanding ``FETCH``, or beats out of order,
 break the memory side's obligations, and the slice's behaviour is then
 undefined.
@@ -457,8 +466,17 @@ One operation is granted a cycle. Evicts and installs go first. Evicts are
 granted in the order of the lookup results that produced them. Installs are
 granted oldest first, counted from the time their data is ready (the fill line
 staged, or a write's eight data flits received and its way known). When both
-an evict and an install can go, the order between them is free, except that the
-evict of a way always goes before the install into that way.
+an evict and an install can go, the evict goes first, and the evict of a way
+always goes before the install into that way. An evict is granted only after its
+``WRITEBACK`` command has been accepted on ``miss_``. While an install that
+answers on the response port is ready, new ``RD`` lookups are held, so a stream
+of hits cannot starve a fill or a write acknowledge.
+
+A lookup that is retried for want of a fill-queue entry (granted with
+``lk_alloc`` low) becomes eligible again whenever its core has a free entry. A
+lookup retried on a pending line or a fully pending set becomes eligible again
+once an install to its bank and set has been granted after its own grant. An
+install counts from its grant for this rule.
 
 When no evict or install is granted, one lookup is granted by weighted round
 robin over 16 requesters. Requester r is 8 times the class (0 demand, 1
@@ -693,8 +711,9 @@ line's memory data if there was none.
        read the data. A ``WR`` header that finds no free line stalls
        ``req_ready``.
    * - demand queue full
-     - The flit waits at the port, and ``req_ready`` falls until the queue
-       has room, for every core.
+     - The flit waits at the port. The next flit may pass it as section
+       Request flits says. When the two-entry input buffer holds flits that
+       cannot move, ``req_ready`` falls for every core.
    * - prefetch queue full
      - The ``PF`` is dropped without a response and counted as contention of
        its core.

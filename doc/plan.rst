@@ -207,13 +207,16 @@ Floorplan
 Bank
 ~~~~
 
-The bank outline is 120.96 x 259.2 um (31,353 um2), taller than wide. The width
-is 70 x 1.728 um and the height 30 x 8.64 um. A multiple of 1.728 um is a whole
-number of M1, M3 (36 nm), M5 (48 nm) and M7 (64 nm) pitches, and a multiple of
-8.64 um is a whole number of rows (270 nm) and M6 pitches (64 nm), so a mirrored
-copy lands on every track. At the planned 2,400 um2 of cells, utilization is
-(14,196 + 2,400) / 31,353 = 52.9%, against the starting target of 53%. The
-outline is recomputed once from the first synthesis and then frozen.
+The bank outline is 114.048 x 259.2 um (29,561 um2), taller than wide. The
+width is 66 x 1.728 um and the height 30 x 8.64 um. A multiple of 1.728 um is a
+whole number of M1, M3 (36 nm), M5 (48 nm) and M7 (64 nm) pitches, and a
+multiple of 8.64 um is a whole number of rows (270 nm) and M6 pitches (64 nm),
+so a mirrored copy lands on every track. The outline was computed from the
+first synthesis (1,348 um2 of standard cells, 2,697 flops), with the scan flops
+and taps that replace and join them after the floorplan. Macros, cells and taps
+then fill 53.5% of the core, against the starting target of 53%. The planning
+figure of 2,400 um2 of cells would have needed 120.96 um. The outline is frozen
+with the RTL.
 
 The macros stand in three columns along the outer edge, each 3 x 84 = 252 um
 tall. The first two columns hold data macros 0 to 5, and the third holds data
@@ -377,8 +380,8 @@ Derived sizes and margins
      - 14,196 um2
      - section Memories
    * - bank utilization
-     - 52.9% (target 53%)
-     - section Floorplan, at 2,400 um2 of cells
+     - 53.5% (target 53%)
+     - section Floorplan, from the first synthesis
    * - spine cut
      - 1,892 wires, about 80%
      - section Floorplan

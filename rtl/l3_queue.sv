@@ -16,6 +16,7 @@ module l3_queue
   input  logic write_rsvd,
   input  logic [1:0] write_buffer_line,
   output logic full,
+  output logic occupied,
 
   input  logic [BANKS-1:0] bank_free,
   input  logic read_return_free,
@@ -103,6 +104,7 @@ module l3_queue
   // An entry whose result frees it in this cycle can take the next request at
   // the same edge, which saves a cycle of occupancy on every lookup.
   assign full = &staying;
+  assign occupied = &valid;
 
   // first free slot
   always_comb begin

@@ -21,6 +21,7 @@ module l3_req_in
   output logic queue_rsvd,
   output logic [1:0] queue_buffer_line,
   input  logic [CORES-1:0] demand_full,
+  input  logic [CORES-1:0] demand_occupied,
   input  logic [CORES-1:0] prefetch_full,
   output logic [CORES-1:0] prefetch_drop,
 
@@ -69,18 +70,20 @@ module l3_req_in
   logic is_config;
   logic header_take;
 
-  // A read held by its full demand queue lets the next flit pass when that
-  // one is a read of another core, a prefetch or a configuration write. Order
-  // is kept only within a core and class, so this is free, and it keeps one
-  // core's full queue from stopping the port for all.
+  // A read held by its full demand queue lets the next flit pass if that flit
+  // is a read of another core, a prefetch or a configuration write. Order is
+  // kept only within a core and class, and one full queue no longer stops the
+  // port for every core.
   assign head_opcode = head_flit[REQ_OPCODE_LSB +: 2];
   assign head_core = head_flit[REQ_CORE_LSB +: CORE_WIDTH];
   assign spare_opcode = spare_flit[REQ_OPCODE_LSB +: 2];
   assign spare_core = spare_flit[REQ_CORE_LSB +: CORE_WIDTH];
-  assign head_blocked = head_valid & !data_phase & (head_opcode == OP_RD) & demand_full[head_core];
+  // The choice uses queue occupancy from flops only, so the flit select
+  // settles early. An entry that frees in this cycle is left to the head.
+  assign head_blocked = head_valid & !data_phase & (head_opcode == OP_RD) & demand_occupied[head_core];
   assign bypass = head_blocked
                 & spare_valid
-                & ((spare_opcode == OP_RD & !demand_full[spare_core])
+                & ((spare_opcode == OP_RD & !demand_occupied[spare_core])
                    | spare_opcode == OP_PF
                    | spare_opcode == OP_CFG);
 

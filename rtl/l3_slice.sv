@@ -81,6 +81,7 @@ module l3_slice
   logic queue_rsvd;
   logic [1:0] queue_buffer_line;
   logic [CORES-1:0] demand_full;
+  logic [CORES-1:0] demand_occupied;
   logic [CORES-1:0] prefetch_full;
   logic [CORES-1:0] prefetch_drop;
   logic buffer_allocate;
@@ -118,6 +119,7 @@ module l3_slice
     .queue_rsvd(queue_rsvd),
     .queue_buffer_line(queue_buffer_line),
     .demand_full(demand_full),
+    .demand_occupied(demand_occupied),
     .prefetch_full(prefetch_full),
     .prefetch_drop(prefetch_drop),
     .buffer_allocate(buffer_allocate),
@@ -250,6 +252,13 @@ module l3_slice
   logic [REQUESTERS-1:0][1:0] lookup_buffer_line;
 
   for (genvar r = 0; r < REQUESTERS; r++) begin : queue
+    logic occupied;
+
+    // only a demand queue can hold back the request port
+    if (r < CORES) begin : demand
+      assign demand_occupied[r] = occupied;
+    end
+
     l3_queue #(
       .QUEUE_DEPTH(QUEUE_DEPTH)
     ) u_queue (
@@ -265,6 +274,7 @@ module l3_slice
       .write_rsvd(queue_rsvd),
       .write_buffer_line(queue_buffer_line),
       .full(queue_full[r]),
+      .occupied(occupied),
       .bank_free(bank_free),
       .read_return_free(read_return_free),
       .fill_free(fill_free[r % CORES]),
