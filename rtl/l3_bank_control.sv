@@ -211,8 +211,19 @@ module l3_bank_control
   // the spine leaves a cycle between operations
   assign busy_e4 = init_e4 | lookup_e4 | evict_e4 | install_e4;
 
+  // The check waits until a reset has acted, so that a random start state is
+  // never judged. The flag has an initial value and no reset on purpose, and
+  // drives nothing but the check.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n === 1'b1) begin
       assert (!(valid_e3 & busy_e4));
     end
   end

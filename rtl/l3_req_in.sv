@@ -78,12 +78,15 @@ module l3_req_in
   assign head_core = head_flit[REQ_CORE_LSB +: CORE_WIDTH];
   assign spare_opcode = spare_flit[REQ_OPCODE_LSB +: 2];
   assign spare_core = spare_flit[REQ_CORE_LSB +: CORE_WIDTH];
-  // The choice uses queue occupancy from flops only, so the flit select
-  // settles early. An entry that frees in this cycle is left to the head.
+  // Whether the head is held uses queue occupancy from flops only, so that
+  // part of the flit select settles early. The spare read counts an entry
+  // that frees in this cycle as room: judged by occupancy alone it waits
+  // behind the held head, and under sustained hits the port then stalls
+  // often enough to leave the response port idle.
   assign head_blocked = head_valid & !data_phase & (head_opcode == OP_RD) & demand_occupied[head_core];
   assign bypass = head_blocked
                 & spare_valid
-                & ((spare_opcode == OP_RD & !demand_occupied[spare_core])
+                & ((spare_opcode == OP_RD & !demand_full[spare_core])
                    | spare_opcode == OP_PF
                    | spare_opcode == OP_CFG);
 
