@@ -164,5 +164,40 @@ Interface review
 Protocol models
 ---------------
 
-The message model and the bank pipeline model are pending. Their faults,
-with their counterexamples and the tests made from them, will be listed here.
+The message model and the bank pipeline model found no fault in the stated
+rules (``make model``, 634,820 and 945,265 states). Each rule below was broken
+on purpose in a copy of a model, and the model failed with the counterexample
+shown. Each counterexample is a case of the slice testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - rule broken
+     - counterexample
+     - covered by
+   * - ageing and victim choice over pending ways (R7)
+     - A ``PF`` miss leaves way 0 pending at RRIP 3, and the next miss to the
+       set takes way 0.
+     - ``+test=pending_set``
+   * - retry woken only by the release event (S2)
+     - An install frees the core's only entry before the retried lookup's
+       result arrives, and the lookup is never eligible again.
+     - ``+test=pending_set``
+   * - fill-queue entry released at install (S1)
+     - A write miss with a dirty victim installs and frees its entry, and the
+       order FIFO then sends a ``WRITEBACK`` for a free entry.
+     - ``+test=writes``
+   * - ``FETCH`` answered ahead of a ``WRITEBACK`` of the line
+     - A written line is evicted and read again, and memory returns the data
+       from before the write.
+     - ``+test=miss_fill``
+   * - uncorrectable fill installed with good check bits (R10)
+     - A dirty line with a double error is evicted, refetched and read as ok.
+     - ``+test=errors``
+
+Deciding the models fixed three rules that the plan left open, and the
+Slice interface states them. A retry is classed by the grant's ``lk_alloc``.
+An install counts from its grant for waking retried lookups. The memory side
+answers a ``FETCH`` only once it holds the data of every earlier
+``WRITEBACK`` of the same line.

@@ -423,7 +423,21 @@ models.
 Status
 ------
 
-Every cell count here is an estimate until the first synthesis. The plan
-expects 11,000 to 15,000 cells for a bank and 17,000 to 20,000 for the top at
-``QUEUE_DEPTH`` 2. The timing and power figures marked (est.) rest on the
-typical-only macro views, and no layout run has been made yet.
+The first synthesis gave 7,785 cells for a bank (2,697 flops), about a third
+of the requirements' planning figure of 22,000, with every function at full
+size. Placed and routed with scan, the clock tree and hold buffers, a bank has
+15,436 instances. The top synthesized to 31,808 cells at ``QUEUE_DEPTH`` 2
+(12,294 flops), against 20,000 planned. Most of the top is flops that the
+interface fixes: the response FIFO (2,720), the write buffer (2,048), the
+writeback FIFO, fill staging, the ring (608) and the queues.
+
+A trial synthesis at each queue depth gave 24,650 cells at depth 1, 31,808 at
+depth 2 and 37,427 at depth 3. Depth 1 comes nearest the planned 20,000, but
+the throughput target is stated for depth 2. The testbench, built once with
+the default depth set to 1, measured 256 bits a cycle in its workload run, but
+its config, pending_set and same_set runs failed, pending_set by a hang with
+fills outstanding. Depth 1 is therefore not a working setting yet, and the
+design keeps ``QUEUE_DEPTH`` at 2.
+
+The timing and power figures marked (est.) rest on the typical-only macro
+views.
