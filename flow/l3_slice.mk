@@ -8,9 +8,13 @@ SLICE_RTL ?= rtl/l3_pkg.sv rtl/l3_clock_gate.sv rtl/l3_reset.sv rtl/l3_ring.sv r
 SLICE_SDC_FILES := constraints/l3_slice.sdc constraints/l3_slice.func.sdc constraints/l3_slice.shift.sdc
 
 # bank abstract
-# The slice places the bank by its LEF and times it by its Liberty view at the slow corner.
+# The slice places the bank by its LEF and times it by its Liberty views: the slow one up to
+# placement, the slow and the fast one from the clock tree on, and each corner for its own view.
 export BANK_LEF ?= $(BANK_BUILD)/views/l3_bank.lef
 export BANK_LIB_SLOW ?= $(BANK_BUILD)/views/l3_bank_slow.lib
+export BANK_LIB_TYPICAL ?= $(BANK_BUILD)/views/l3_bank_typical.lib
+export BANK_LIB_FAST ?= $(BANK_BUILD)/views/l3_bank_fast.lib
+export BANK_GDS ?= $(BANK_BUILD)/6_final.gds
 
 # outline
 # The slice is two banks and the channel high, and two banks and the spine wide. The spine's
@@ -26,7 +30,8 @@ export BANK_CHANNEL ?= 8.64
 
 slice_settings = $(SPINE_WIDTH) $(BANK_CHANNEL) $(THREADS)
 
-.PHONY: synth-slice floorplan-slice power-slice pins-slice place-slice picture-slice
+.PHONY: synth-slice floorplan-slice power-slice pins-slice place-slice picture-slice clock-tree-slice \
+  global-route-slice detailed-route-slice final-slice
 
 # synthesis
 # The synthesis script reads the bank's view from SYNTH_BLOCK_LIBERTY.
@@ -38,7 +43,7 @@ $(SLICE_BUILD)/1_synth.stamp: FORCE
 # layout stages
 # Words: target, script, inputs, this stage. Each stage reads the previous stage's database, or
 # the netlist, and saves its own database and DEF.
-slice_views = $(SLICE_FLOW)/libraries.tcl $(BANK_LEF) $(BANK_LIB_SLOW) tools/layout_stage.tcl
+slice_views = $(SLICE_FLOW)/libraries.tcl $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) tools/layout_stage.tcl
 define slice_stage
 $(1): $$(SLICE_BUILD)/$(4).stamp
 $$(SLICE_BUILD)/$(4).stamp: $(3) FORCE
@@ -48,8 +53,70 @@ $(eval $(call slice_stage,floorplan-slice,floorplan,$$(SLICE_NETLIST),1_floorpla
 $(eval $(call slice_stage,power-slice,power,$$(SLICE_BUILD)/1_floorplan.stamp,2_power))
 $(eval $(call slice_stage,pins-slice,pins,$$(SLICE_BUILD)/2_power.stamp,3_pins))
 $(eval $(call slice_stage,place-slice,place,$$(SLICE_BUILD)/3_pins.stamp,4_place))
+$(eval $(call slice_stage,clock-tree-slice,clock_tree,$$(SLICE_BUILD)/4_place.stamp,5_1_cts))
+$(eval $(call slice_stage,global-route-slice,global_route,$$(SLICE_BUILD)/5_1_cts.stamp,5_2_global_route))
+$(eval $(call slice_stage,detailed-route-slice,detailed_route,$$(SLICE_BUILD)/5_2_global_route.stamp,5_3_route))
+$(eval $(call slice_stage,final-slice,final,$$(SLICE_BUILD)/5_3_route.stamp,6_final))
 
-# picture
-picture-slice: $(SLICE_BUILD)/4_place.png
-$(SLICE_BUILD)/4_place.png: $(SLICE_BUILD)/4_place.stamp $(SLICE_FLOW)/picture.tcl
-	$(call picture,$(SLICE_FLOW)/picture.tcl,$(SLICE_BUILD)/picture.log) || { tail -20 $(SLICE_BUILD)/picture.log; false; }
+# pictures
+# Words: stage, picture target.
+define slice_picture
+$(2): $$(SLICE_BUILD)/$(1).png
+$$(SLICE_BUILD)/$(1).png: $$(SLICE_BUILD)/$(1).stamp $$(SLICE_FLOW)/picture.tcl
+	SLICE_PICTURE_STAGE=$(1) $$(call picture,$$(SLICE_FLOW)/picture.tcl,$$(SLICE_BUILD)/picture_$(1).log) && test -s $$@ || { tail -20 $$(SLICE_BUILD)/picture_$(1).log; false; }
+endef
+$(eval $(call slice_picture,4_place,picture-slice))
+$(eval $(call slice_picture,6_final,picture-final-slice))
+
+# GDS
+# The routed DEF is merged with the kit's cell layouts and with the bank's own GDS in KLayout,
+# with the platform's layer map. The SRAMs inside the bank have no layout in the kit and stay
+# empty cells. The reader takes relative LEF paths from the DEF's folder, and without the bank's
+# abstract it would mirror the east banks about their origin, so that path is absolute.
+SLICE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(abspath $(BANK_LEF))
+slice_gds = klayout -zz -rd design=l3_slice -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(SLICE_LEFS)" \
+  -rd cells="$(BANK_CELL_GDS)" -rd blocks="$(BANK_GDS)" -rd black_boxes="$(BANK_BLACK_BOXES)" \
+  -rd def_file=$(SLICE_BUILD)/6_final.def -rd output=$(SLICE_BUILD)/6_final.gds -r $(SLICE_FLOW)/gds.py \
+  > $(SLICE_BUILD)/6_final_gds.log 2>&1
+
+.PHONY: gds-slice views-slice handoff signoff-slice picture-final-slice
+gds-slice: $(SLICE_BUILD)/6_final_gds.stamp
+$(SLICE_BUILD)/6_final_gds.stamp: $(SLICE_BUILD)/6_final.stamp FORCE
+	$(call run_stage,gds-slice,$@,$(SLICE_BUILD)/6_final.def $(SLICE_FLOW)/gds.py $(BANK_GDS),$(SLICE_LEFS) $(BANK_CELL_GDS),$(SLICE_BUILD)/6_final.gds,$(slice_gds) || { tail -20 $(SLICE_BUILD)/6_final_gds.log; false; })
+
+# hand-off views
+# One session a corner writes the slice's timing view, and the typical one also the LEF abstract.
+# A session of its own writes the parasitics and the constraints as read behind the tree.
+define slice_view
+views-slice: $$(SLICE_BUILD)/views_$(1).stamp
+$$(SLICE_BUILD)/views_$(1).stamp: $$(SLICE_BUILD)/6_final.stamp FORCE
+	$$(call run_stage,views-$(1)-slice,$$@,$$(SLICE_BUILD)/6_final.odb $$(SLICE_FLOW)/views.tcl constraints/l3_slice.views.sdc $$(slice_views) $$(BANK_LIB_TYPICAL) $$(SLICE_SDC_FILES),$(1) $$(THREADS),$(2),SLICE_VIEW_CORNER=$(1) $$(call layout,$$(SLICE_FLOW)/views.tcl,$$(SLICE_BUILD)/views_$(1).log) || { tail -30 $$(SLICE_BUILD)/views_$(1).log; false; })
+endef
+$(eval $(call slice_view,slow,$(SLICE_BUILD)/views/l3_slice_slow.lib))
+$(eval $(call slice_view,typical,$(SLICE_BUILD)/views/l3_slice_typical.lib $(SLICE_BUILD)/views/l3_slice.lef))
+$(eval $(call slice_view,fast,$(SLICE_BUILD)/views/l3_slice_fast.lib))
+$(eval $(call slice_view,constraints,$(SLICE_BUILD)/views/l3_slice.spef $(SLICE_BUILD)/views/l3_slice.sdc))
+
+# the bank's parasitics and constraints for the hand-off
+$(BANK_BUILD)/views_handoff.stamp: $(BANK_BUILD)/6_final.stamp FORCE
+	$(call run_stage,views-handoff-bank,$@,$(BANK_BUILD)/6_final.odb $(SLICE_FLOW)/bank_handoff.tcl $(BANK_FLOW)/libraries.tcl $(BANK_SDC_FILES),$(THREADS),$(BANK_BUILD)/views/l3_bank.spef $(BANK_BUILD)/views/l3_bank.sdc,$(call layout,$(SLICE_FLOW)/bank_handoff.tcl,$(BANK_BUILD)/views_handoff.log) || { tail -30 $(BANK_BUILD)/views_handoff.log; false; })
+
+# hand-off
+# Each level's GDS, LEF, Liberty of every corner, netlist, parasitics and constraints.
+HANDOFF := $(BUILD)/handoff
+handoff_bank = $(BANK_BUILD)/6_final.gds $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_TYPICAL) $(BANK_LIB_FAST) \
+  $(BANK_BUILD)/6_final.v $(BANK_BUILD)/views/l3_bank.spef $(BANK_BUILD)/views/l3_bank.sdc
+handoff_slice = $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/views/l3_slice.lef \
+  $(foreach corner,slow typical fast,$(SLICE_BUILD)/views/l3_slice_$(corner).lib) $(SLICE_BUILD)/6_final.v \
+  $(SLICE_BUILD)/views/l3_slice.spef $(SLICE_BUILD)/views/l3_slice.sdc
+handoff: gds-bank views-bank gds-slice views-slice $(BANK_BUILD)/views_handoff.stamp
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/l3_bank $(HANDOFF)/l3_slice
+	for file in $(handoff_bank); do cp $$file $(HANDOFF)/l3_bank/$$(basename $$file | sed 's/^6_final/l3_bank/'); done
+	for file in $(handoff_slice); do cp $$file $(HANDOFF)/l3_slice/$$(basename $$file | sed 's/^6_final/l3_slice/'); done
+	cd $(HANDOFF) && sha256sum */* > contents.sha256
+	@echo "handoff: $$(find $(HANDOFF) -name "l3_*" -type f | wc -l) files in $(HANDOFF)"
+
+# sign-off of the slice, rebuilt to GDS
+signoff-slice: gds-bank views-bank gds-slice picture-final-slice
+	signoff run signoff/l3_slice.toml

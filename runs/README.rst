@@ -12,4 +12,5 @@ run                     stage reached     WNS      TNS    hold              over
 ======================  ================  =======  =====  ================  ========  =========  ==================
 ``bank_trial``          placement         +196.8   0      +14.8 (SS)        not run   not run    15,957 um2 (54%)
 ``bank_first_pass``     GDS and views     +164.1   0      +6.2 (FF)         174       0          16,326 um2 (55%)
+``slice_first_pass``    GDS               +82.9    0      +11.0 (FF)        0         0          126,408 um2 (75%)
 ======================  ================  =======  =====  ================  ========  =========  ==================

@@ -108,3 +108,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# IR drop
+# The slice is fed at its bump sites, 16 um bumps on a 50 um pitch for each rail, each on the
+# M9 strap of its rail under the bump: VSS straps stand at x = 6.0 + 25k um and VDD straps at
+# 18.5 + 25k um, and the two rails' rows of bumps are staggered by 25 um.
+[power]
+# The bank's timing view carries no power, so each bank counts as its macros: eight data macros
+# at 5 mW and the check and tag macros at 3 mW (49 mW, the plan's estimate for IR analysis).
+macro_mw.l3_bank = 49.0
+sources.VDD = [
+  ["M9", 43.5, 38.52], ["M9", 93.5, 38.52], ["M9", 143.5, 38.52], ["M9", 193.5, 38.52], ["M9", 243.5, 38.52], ["M9", 293.5, 38.52],
+  ["M9", 43.5, 88.52], ["M9", 93.5, 88.52], ["M9", 143.5, 88.52], ["M9", 193.5, 88.52], ["M9", 243.5, 88.52], ["M9", 293.5, 88.52],
+  ["M9", 43.5, 138.52], ["M9", 93.5, 138.52], ["M9", 143.5, 138.52], ["M9", 193.5, 138.52], ["M9", 243.5, 138.52], ["M9", 293.5, 138.52],
+  ["M9", 43.5, 188.52], ["M9", 93.5, 188.52], ["M9", 143.5, 188.52], ["M9", 193.5, 188.52], ["M9", 243.5, 188.52], ["M9", 293.5, 188.52],
+  ["M9", 43.5, 238.52], ["M9", 93.5, 238.52], ["M9", 143.5, 238.52], ["M9", 193.5, 238.52], ["M9", 243.5, 238.52], ["M9", 293.5, 238.52],
+  ["M9", 43.5, 288.52], ["M9", 93.5, 288.52], ["M9", 143.5, 288.52], ["M9", 193.5, 288.52], ["M9", 243.5, 288.52], ["M9", 293.5, 288.52],
+  ["M9", 43.5, 338.52], ["M9", 93.5, 338.52], ["M9", 143.5, 338.52], ["M9", 193.5, 338.52], ["M9", 243.5, 338.52], ["M9", 293.5, 338.52],
+  ["M9", 43.5, 388.52], ["M9", 93.5, 388.52], ["M9", 143.5, 388.52], ["M9", 193.5, 388.52], ["M9", 243.5, 388.52], ["M9", 293.5, 388.52],
+  ["M9", 43.5, 438.52], ["M9", 93.5, 438.52], ["M9", 143.5, 438.52], ["M9", 193.5, 438.52], ["M9", 243.5, 438.52], ["M9", 293.5, 438.52],
+  ["M9", 43.5, 488.52], ["M9", 93.5, 488.52], ["M9", 143.5, 488.52], ["M9", 193.5, 488.52], ["M9", 243.5, 488.52], ["M9", 293.5, 488.52],
+]
+sources.VSS = [
+  ["M9", 31.0, 13.52], ["M9", 81.0, 13.52], ["M9", 131.0, 13.52], ["M9", 181.0, 13.52], ["M9", 231.0, 13.52], ["M9", 281.0, 13.52],
+  ["M9", 31.0, 63.52], ["M9", 81.0, 63.52], ["M9", 131.0, 63.52], ["M9", 181.0, 63.52], ["M9", 231.0, 63.52], ["M9", 281.0, 63.52],
+  ["M9", 31.0, 113.52], ["M9", 81.0, 113.52], ["M9", 131.0, 113.52], ["M9", 181.0, 113.52], ["M9", 231.0, 113.52], ["M9", 281.0, 113.52],
+  ["M9", 31.0, 163.52], ["M9", 81.0, 163.52], ["M9", 131.0, 163.52], ["M9", 181.0, 163.52], ["M9", 231.0, 163.52], ["M9", 281.0, 163.52],
+  ["M9", 31.0, 213.52], ["M9", 81.0, 213.52], ["M9", 131.0, 213.52], ["M9", 181.0, 213.52], ["M9", 231.0, 213.52], ["M9", 281.0, 213.52],
+  ["M9", 31.0, 263.52], ["M9", 81.0, 263.52], ["M9", 131.0, 263.52], ["M9", 181.0, 263.52], ["M9", 231.0, 263.52], ["M9", 281.0, 263.52],
+  ["M9", 31.0, 313.52], ["M9", 81.0, 313.52], ["M9", 131.0, 313.52], ["M9", 181.0, 313.52], ["M9", 231.0, 313.52], ["M9", 281.0, 313.52],
+  ["M9", 31.0, 363.52], ["M9", 81.0, 363.52], ["M9", 131.0, 363.52], ["M9", 181.0, 363.52], ["M9", 231.0, 363.52], ["M9", 281.0, 363.52],
+  ["M9", 31.0, 413.52], ["M9", 81.0, 413.52], ["M9", 131.0, 413.52], ["M9", 181.0, 413.52], ["M9", 231.0, 413.52], ["M9", 281.0, 413.52],
+  ["M9", 31.0, 463.52], ["M9", 81.0, 463.52], ["M9", 131.0, 463.52], ["M9", 181.0, 463.52], ["M9", 231.0, 463.52], ["M9", 281.0, 463.52],
+  ["M9", 31.0, 513.52], ["M9", 81.0, 513.52], ["M9", 131.0, 513.52], ["M9", 181.0, 513.52], ["M9", 231.0, 513.52], ["M9", 281.0, 513.52],
+]

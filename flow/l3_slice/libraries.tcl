@@ -1,4 +1,5 @@
 set platform $::env(PLATFORM_DIR)
+set library $platform/lib/NLDM
 set_thread_count $::env(THREADS)
 
 # layout views
@@ -8,14 +9,37 @@ foreach vt {L R SL} {
 }
 read_lef $::env(BANK_LEF)
 
-# slow corner
-foreach vt {LVT RVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-  }
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+# corners
+# A stage reads the slow corner alone unless it names its corners in
+# slice_corners first. The bank's view of each corner is a library of its own
+# name, so it needs no renamed copy.
+if {![info exists slice_corners]} {
+  set slice_corners slow
 }
-read_liberty $::env(BANK_LIB_SLOW)
+set corner_tags {slow SS typical TT fast FF}
+set bank_views [dict create slow $::env(BANK_LIB_SLOW)]
+if {[info exists ::env(BANK_LIB_TYPICAL)]} {
+  dict set bank_views typical $::env(BANK_LIB_TYPICAL)
+}
+if {[info exists ::env(BANK_LIB_FAST)]} {
+  dict set bank_views fast $::env(BANK_LIB_FAST)
+}
+if {[llength $slice_corners] > 1} {
+  define_corners {*}$slice_corners
+}
+foreach corner $slice_corners {
+  set tag [dict get $corner_tags $corner]
+  set options [expr {[llength $slice_corners] > 1 ? [list -corner $corner] : {}}]
+
+  # The kit ships the fast RVT simple cells twice, as two dates of one library.
+  foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+      read_liberty {*}$options [lindex [lsort [glob $library/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
+    }
+    read_liberty {*}$options [glob $library/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
+  }
+  read_liberty {*}$options [dict get $bank_views $corner]
+}
 
 # barred cells
 # Flops and clock gates that layout adds or resizes stay LVT, as in synthesis.
@@ -39,4 +63,22 @@ proc spine_bounds {} {
     }
   }
   list $left $right
+}
+
+proc save_stage {name} {
+  set results $::env(SLICE_RESULTS)
+  write_db $results/$name.odb
+  write_def $results/$name.def
+  write_verilog $results/$name.v
+}
+
+# Every port and register pin must be timed.
+proc check_constraints {} {
+  with_output_to_variable text {
+    check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  }
+  if {[string trim $text] ne ""} {
+    puts $text
+    error "the constraints leave paths untimed"
+  }
 }

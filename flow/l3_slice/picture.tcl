@@ -4,7 +4,8 @@ foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $::env(BANK_LEF)
-read_def $::env(SLICE_RESULTS)/4_place.def
+set stage $::env(SLICE_PICTURE_STAGE)
+read_def $::env(SLICE_RESULTS)/$stage.def
 
 # cells, banks, bands and pins without the supply grid
 # The image is saved once the viewer runs, since save_image fails before its window exists.
@@ -16,5 +17,5 @@ gui::set_display_controls "Misc/Regions" visible true
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -width 1800 \
-  [file normalize $::env(SLICE_RESULTS)/4_place.png]
+  [file normalize $::env(SLICE_RESULTS)/$stage.png]
 exit

@@ -69,8 +69,10 @@ suppress_message PPL 70
 
 # north edge
 # The ring segment runs on M7 down the middle of the spine, and the request
-# and response ports on M5 beside it.
-set ring_step 2
+# and response ports on M5 beside it. Ring pins take every third M7 track, so
+# that the 304 ring wires, which cross the whole slice, leave two of every
+# three tracks in their columns to the spine.
+set ring_step 3
 set ring_in [port_names {ring_in[*]}]
 set ring_start [expr {$spine_centre - [llength $ring_in] * 0.064 * $ring_step / 2 - 3.0}]
 set ring_x [place_edge_pins $ring_in M7 north $ring_start $ring_step]

@@ -12,11 +12,13 @@ set die [$block getDieArea]
 # spine
 lassign [spine_bounds] spine_left spine_right
 
-# Each unit's registers are held to a band across the spine, which only they
-# may use, so a band is sized to its registers at a fixed utilization. The
-# rest of the spine stays free for the logic between them, and so do strips
-# along the banks for the cells that drive and take the banks' pins.
-set band_utilization 0.5
+# The port registers of each edge and the two ring stages are held to bands
+# across the spine, which only they may use, so a band is sized to its
+# registers at a fixed utilization. The storage behind the ports (response
+# and writeback FIFOs, write buffer) and the centre units are left to the
+# placer. Bands that held them too fenced their logic out, and global
+# routing overflowed along the band edges.
+set band_utilization 0.25
 set band_left [expr {$spine_left + [ord::microns_to_dbu 8.64]}]
 set band_right [expr {$spine_right - [ord::microns_to_dbu 8.64]}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -78,36 +80,63 @@ set third [expr {$third - $third % $row_height}]
 hold_to_band ring_one {u_ring.stage_one*} $ring_left $ring_right [expr {2 * $third}] around
 hold_to_band ring_two {u_ring.stage_two*} $ring_left $ring_right $third around
 
-# north third
-# The response FIFO and the request input sit at the north edge by their
-# ports, with the write buffer below them.
+# north edge
+# The response output registers and the request input sit at the north edge
+# by their ports.
 set edge [$die yMax]
-set edge [hold_to_band response {u_rsp_out.*} $band_left $band_right $edge below]
-set edge [hold_to_band request {u_req_in.* u_write_buffer.*} $band_left $band_right $edge below]
+set edge [hold_to_band response {u_rsp_out.rsp_* u_rsp_out.*_select* u_rsp_out.stored*} \
+  $band_left $band_right $edge below]
+set edge [hold_to_band request {u_req_in.*} $band_left $band_right $edge below]
 
-# centre third
-# The queues, arbiter and counters sit between the two ring stages.
-set centre [expr {[$die dy] / 2}]
-hold_to_band centre {*u_queue.* *u_fill_queue.* u_arbiter.* u_counters.* u_cfg.*} \
-  $band_left $band_right $centre around
-
-# south third
-# Fill staging, the writeback FIFO and the miss port sit at the south edge by
-# their ports, with the reset's port register.
-set edge [$die yMin]
-hold_to_band memory {u_fill_in.* u_wb_out.* u_miss_out.* u_reset.port*} $band_left $band_right $edge above
+# south edge
+# Fill staging, the writeback output registers and the miss port sit at the
+# south edge by their ports, with the reset's port register. The band starts
+# 16 rows up, which leaves the vertical tracks of the pin row to the port
+# wires; on the pin row itself it overflowed the global route.
+set edge [expr {[$die yMin] + 16 * $row_height}]
+hold_to_band memory {u_fill_in.* u_wb_out.wb_* u_wb_out.*_select* u_wb_out.stored* u_miss_out.* u_reset.port*} \
+  $band_left $band_right $edge above
 
 # routing layers
 # M8 and M9 carry only power.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # global placement
-global_placement -timing_driven -routability_driven -density 0.6
+# The spine's cells fill about a sixth of it, and a low target density
+# spreads them over the spine instead of crowding them at the bands.
+global_placement -timing_driven -routability_driven -density 0.45
 
 # electrical and timing repair
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# input buffers
+# Every input must reach a register or a buffer first. Repair buffers the
+# long port nets, and the few that still feed logic next to the pins (ready
+# and valid inputs into the FIFO and arbiter controls) get a buffer of their
+# own, which later repairs keep.
+set port_buffers 0
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} continue
+  set net [$term getNet]
+  if {$net eq "NULL" || [$term getName] in {clk scan_en}} continue
+  set feeds_logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isSequential] && ![$master isBlock]
+      && ![string match BUF* [$master getName]]} {
+      set feeds_logic 1
+    }
+  }
+  if {$feeds_logic} {
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name input_buffer]
+    set_dont_touch $buffer
+    incr port_buffers
+  }
+}
+puts "input ports buffered: $port_buffers"
 
 # A buffer that repair puts on a register's output joins the register's band,
 # though it may stand anywhere along the wire, and legalizing would then drag

@@ -1,0 +1,32 @@
+set slice_corners {slow fast}
+source [file join [file dirname [info script]] libraries.tcl]
+
+set results $::env(SLICE_RESULTS)
+set reports $::env(SLICE_REPORTS)
+read_db $results/5_2_global_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+source $platform/setRC.tcl
+
+# detailed route
+detailed_route -output_drc $reports/5_3_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -verbose 1
+
+# The database and DEF are saved before extraction, which drops the router's
+# patches.
+save_stage 5_3_route
+
+# slack on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/5_3_setup.txt
+report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/5_3_hold.txt
+foreach corner $slice_corners {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 1
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 1
+  report_clock_skew -scenes $corner -digits 1
+  report_clock_latency -scenes $corner -digits 1
+}
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

@@ -1,0 +1,57 @@
+set slice_corners {slow fast}
+source [file join [file dirname [info script]] libraries.tcl]
+
+set results $::env(SLICE_RESULTS)
+set reports $::env(SLICE_REPORTS)
+read_db $results/5_1_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+source $platform/setRC.tcl
+
+# routing layers
+# The slice routes signals on M2 to M7, over the banks on M7 alone, and M8
+# and M9 carry only power. M1 is left to the cells' pins and the rails, and
+# the clock keeps to M4 to M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# global route
+# An overflow stops the stage, since the detailed router starts only from a
+# clean global route.
+global_route -congestion_report_file $reports/5_2_congestion.rpt -verbose
+
+# slack on global routes
+estimate_parasitics -global_routing
+foreach corner $slice_corners {
+  puts "corner $corner, before repair"
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 1
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 1
+}
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/5_2_setup_unrepaired.txt
+
+# timing repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+check_constraints
+
+# reports
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/5_2_setup.txt
+report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/5_2_hold.txt
+foreach corner $slice_corners {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 1
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 1
+  report_clock_skew -scenes $corner -digits 1
+}
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+save_stage 5_2_global_route
