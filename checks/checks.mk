@@ -23,7 +23,7 @@ check-floorplan-bank:
 SLICE_PLACED ?= $(SLICE_BUILD)/4_place.odb
 check-floorplan-slice:
 	@mkdir -p $(CHECKS_BUILD)
-	CHECK_DATABASE=$(SLICE_PLACED) CHECK_LEVEL=slice CHECK_STAGE=placed CHECK_SCAN_CHAINS=48 CHECK_SCAN_LENGTH=500 \
+	CHECK_DATABASE=$(SLICE_PLACED) CHECK_LEVEL=slice CHECK_STAGE=placed CHECK_SCAN_CHAINS=48 CHECK_SCAN_LENGTH=525 \
 	  $(call check_layout,checks/floorplan.tcl,$(CHECKS_BUILD)/floorplan_slice.log)
 
 # scan shift through every chain

@@ -8,6 +8,7 @@ source $platform/setRC.tcl
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
+source [file join [file dirname [info script]] scan_swap.tcl]
 
 # spine
 lassign [spine_bounds] spine_left spine_right
@@ -105,6 +106,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The spine's cells fill about a sixth of it, and a low target density
 # spreads them over the spine instead of crowding them at the bands.
 global_placement -timing_driven -routability_driven -density 0.45
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # electrical and timing repair
 estimate_parasitics -placement
