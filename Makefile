@@ -7,8 +7,13 @@ export THREADS ?= 4
 
 .PHONY: help ci FORCE
 help:
-	@echo "bank partition: synth-bank floorplan-bank scan-bank power-bank global-place-bank place-bank picture-bank equiv-bank"
+	@echo "signoff: both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks"
+	@echo "bank: synth-bank ... place-bank clock-tree-bank global-route-bank detailed-route-bank final-bank gds-bank views-bank"
+	@echo "slice: synth-slice ... place-slice clock-tree-slice global-route-slice detailed-route-slice final-slice gds-slice views-slice"
+	@echo "handoff: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff"
+	@echo "checks: check-floorplan-bank check-floorplan-slice check-scan-bank check-scan-slice check-xprop check-vt check-flat-timing check-ir-bank check-ir-slice"
 	@echo "ci: the bank through placement, and the equivalence of its placed netlist"
+	@echo "model: the protocol models"
 
 # stage runner
 # Words: stage name, stamp file, inputs, settings, outputs, command. A stage runs again only when
@@ -34,5 +39,16 @@ include flow/l3_bank.mk
 -include checks/checks.mk
 
 ci: ci-bank equiv-bank
+
+# sign-off of both levels
+# Every step runs even when an earlier one fails, so one run shows all that is open. The bank
+# goes first, since the slice is built on its views and its flat timing reads the bank's
+# parasitics.
+signoff_steps := signoff-bank signoff-slice check-floorplan-bank check-floorplan-slice \
+  check-scan-bank check-scan-slice check-xprop check-vt check-flat-timing check-ir-bank check-ir-slice
+.PHONY: signoff
+signoff:
+	@failed=""; for step in $(signoff_steps); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: all steps passed"
 
 FORCE:

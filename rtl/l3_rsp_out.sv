@@ -121,7 +121,18 @@ module l3_rsp_out
     {rsp_hdr, rsp_data} <= head_next;
   end
 
+  // The check waits until a reset has acted, so that a random start state is
+  // never judged. The flag has an initial value and no reset on purpose, and
+  // drives nothing but the check.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the arbiter reserves every beat at grant, so a push always finds room
-  push_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && rsp_valid && stored == COUNT_WIDTH'(SLOTS)));
+  push_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(push && rsp_valid && stored == COUNT_WIDTH'(SLOTS)));
 
 endmodule
