@@ -312,6 +312,79 @@ data macro is counted as accessed at 5 mW and every check and tag macro at 3 mW,
 so a bank's macros draw 8 x 5 + 2 x 3 + 3 = 49 mW (est.) and the slice's 196 mW
 (est.). With the cells the slice is planned at about 1.6 W/mm2 (est.).
 
+The bumps of each rail stand on a 50 um grid, and the VDD grid is offset from
+the VSS grid by 25 um in both directions, so that bumps of both rails stand over
+every part of each bank. Both arrays take sites of one 25 um grid centred on
+the die, VSS where column and row are even and VDD where both are odd. Each
+bump feeds the M9 straps of its rail that lie under it over its whole 16 um.
+
+.. list-table:: Bump arrays of the slice
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - rail
+     - columns (x, um)
+     - rows (y, um)
+     - bumps
+   * - VSS
+     - 7, from 8.976
+     - 11, from 13.52
+     - 77
+   * - VDD
+     - 6, from 33.976
+     - 10, from 38.52
+     - 60
+
+M8 and M9 have seven straps of each rail to a bump pitch. Three straps of a rail
+then lie under each of its bumps, and since seven is odd the other rail's
+straps, half a strap pitch away, lie under its own bumps. Over a bank each rail
+has an M7 strap every 5.504 um, and the outer straps stand 0.6 um inside the
+bank's edges, so the bank's M6 pins carry their current at most 3.4 um sideways
+to a strap of their rail. These straps take about a quarter of the M7 tracks
+over a bank, where no signal was routed in the run below. The spine keeps sparse
+M7 straps, since its signals need M7.
+
+.. list-table:: Supply straps of the slice
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - layer and area
+     - width (um)
+     - pitch (um)
+     - first strap (um)
+   * - M5, spine and channel
+     - 0.12
+     - 5.4
+     - VSS at x = 2.7, VDD 2.7 further
+   * - M6, spine and channel
+     - 0.288
+     - 10.8
+     - VSS at y = 2.7, VDD 5.4 further
+   * - M7, spine and channel
+     - 0.544
+     - 21.6
+     - VSS at x = 5.4, VDD 10.8 further
+   * - M7, over each bank
+     - 0.544
+     - 5.504
+     - VSS 0.6 from the bank's west edge, VDD 2.752 further
+   * - M8
+     - 1.6
+     - 7.142
+     - VSS at y = 6.378, VDD 3.571 further
+   * - M9
+     - 1.6
+     - 7.142
+     - VSS at x = 1.834, VDD 3.571 further
+
+Cuts between M6 and M7 stand on a 0.078 um pitch and cuts between M8 and M9 on
+0.114 um, because the default via arrays break the deck's cut spacing.
+
+In the run ``slice_ir``, with each bank at 49 mW and 211.9 mW in all (est.),
+the slice's drop was 0.60% on VDD (4.19 mV) and 0.51% on VSS (3.60 mV), both at
+the spine's north edge (est.). The banks' pins dropped at most 2.9 mV on VDD and
+1.3 mV on VSS.
+
 Timing budgets
 --------------
 

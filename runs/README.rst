@@ -4,6 +4,8 @@ Runs
 Each run that decided something has a record beside this table. Slacks are in
 ps. The placed trial's slacks rest on ideal clocks and wires estimated from the
 placement, and the first pass's come from sign-off with extracted parasitics.
+The IR run's slacks are the flow's own after detailed routing, and its DRC
+count is the router's, since the deck was not run.
 Area is the design area with the macros, and utilization is that area over
 the die.
 
@@ -13,4 +15,5 @@ run                     stage reached     WNS      TNS    hold              over
 ``bank_trial``          placement         +196.8   0      +14.8 (SS)        not run   not run    15,957 um2 (54%)
 ``bank_first_pass``     GDS and views     +164.1   0      +6.2 (FF)         174       0          16,326 um2 (55%)
 ``slice_first_pass``    GDS               +82.9    0      +11.0 (FF)        0         0          126,408 um2 (75%)
+``slice_ir``            fill              +102.5   0      +8.9 (FF)         0         0          127,931 um2 (76%)
 ======================  ================  =======  =====  ================  ========  =========  ==================
