@@ -512,5 +512,10 @@ its config, pending_set and same_set runs failed, pending_set by a hang with
 fills outstanding. Depth 1 is therefore not a working setting yet, and the
 design keeps ``QUEUE_DEPTH`` at 2.
 
+The RTL is frozen at commit ``cccc768``. From there on an RTL change needs a
+reason from a report, a review or a failing test, and the bank outline of
+114.048 x 259.2 um and the slice outline of 317.952 x 527.04 um are fixed with
+it.
+
 The timing and power figures marked (est.) rest on the typical-only macro
 views.
