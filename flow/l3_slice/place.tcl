@@ -108,6 +108,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -routability_driven -density 0.45
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# scan enable tree
+# scan_en is under case analysis, which port buffering passes over, so it gets its buffer by
+# hand near its pin, and electrical repair then builds the tree behind it to the 12,000 scan
+# flops of the spine.
+set scan_pin [[$block findBTerm scan_en] getBBox]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_enable_buffer \
+  -location [list [ord::dbu_to_microns [$scan_pin xMin]] [expr {[ord::dbu_to_microns [$scan_pin yMin]] + 3.0}]]
+
 # electrical and timing repair
 estimate_parasitics -placement
 repair_design
