@@ -17,4 +17,5 @@ run                     stage reached     WNS      TNS    hold              over
 ``slice_first_pass``    GDS               +82.9    0      +11.0 (FF)        0         0          126,408 um2 (75%)
 ``slice_ir``            fill              +102.5   0      +8.9 (FF)         0         0          127,931 um2 (76%)
 ``bank_signoff``        whole sign-off    +164.1   0      +6.2 (FF)         174       0          16,326 um2 (55%)
+``slice_signoff``       whole sign-off    +113.5   0      +8.3 (FF)         0         not read   127,931 um2 (76%)
 ======================  ================  =======  =====  ================  ========  =========  ==================

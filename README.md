@@ -20,13 +20,13 @@ review and the integration notes). Run records and the table of runs are in
 
 ## Targets and results
 
-Figures are from commit `72cd2f3` (RTL frozen at `cccc768`) and name the run
+Figures are from commit `a8b8048` (RTL frozen at `cccc768`) and name the run
 that gave them.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock 1.25 ns, SS, 5% OCV, bank | setup and hold met | +164.1 ps setup (SS), +6.2 ps hold (FF) | `bank_signoff` |
-| clock 1.25 ns, SS, 5% OCV, top | setup and hold met | +82.9 ps setup (SS), +11.0 ps hold (FF), banks by their views | `slice_first_pass` |
+| clock 1.25 ns, SS, 5% OCV, top | setup and hold met | +113.5 ps setup (SS), +8.3 ps hold (FF), banks by their views | `slice_signoff` |
 | hit throughput | at least 256 bits a cycle | 256 | bench `workload` |
 | hit latency, first beat | at most 10 cycles | 9 | bench `latency` |
 | ring segment | exactly 2 cycles | 2 | bench `ring` |
@@ -36,7 +36,7 @@ that gave them.
 | channel between banks | at most 12 um | 8.64 um | `make check-floorplan-slice` |
 | SLVT share | at most 35% | bank 10.0%, slice 1.4%, flat 6.0% | `make check-vt` |
 | static IR drop, bank | 0.7% | 0.29% | `bank_signoff` |
-| static IR drop, top | 1.8% | 0.60% VDD, 0.51% VSS | `slice_ir` |
+| static IR drop, top | 1.8% | 0.61% VDD, 0.50% VSS | `slice_signoff` |
 | scan | full scan, chains of about 500 | bank 6 x 450, spine 24 x 512, 48 chains at the slice | `make check-floorplan-slice` |
 | coverage | 90% lines and branches | 99.8% and 99.5% | CI |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30 and 16 of 20, bank 22 of 30 | CI, `bank_signoff` |
@@ -62,10 +62,9 @@ Open, with their figures in `signoff/pending`:
 - The bank's own mutant draw catches 22 of 30. Most survivors change nothing
   at the slice's ports, and a bench of the bank's own ports is still to be
   written.
-- The slice's whole sign-off run with the scan-enable tree and the sized
-  grid had not finished at this commit. Its first partial run found 32 scan
-  enable pins over the slew limit and unread fill header bits, both fixed in
-  the layout and configuration it runs on.
+- The slice's whole sign-off run (`slice_signoff`) misses the slew limit on
+  66 scan-enable pins (0.343 ns against 0.32 ns). Its DRC, mutant, clock and
+  constraint results were still running at this commit.
 - `QUEUE_DEPTH` 1 fails three bench runs (config, pending_set and same_set,
   the latter two by a hang with fills outstanding), so only depth 2 is a
   working setting.
