@@ -6,8 +6,8 @@ spine's scan chains, the hand-placed scan-enable buffer and the resized grid
 of run ``slice_ir``, with the RTL frozen at ``cccc768``. The banks are the
 layout of run ``bank_signoff``, timed by their Liberty views. It ran with
 ``--record``. The DRC deck over the whole die takes about 35 minutes, and the
-figures below were read while it, mutants, clocks and the constraint checks
-were still running, so the verdict of this run is not recorded here.
+figures below were read while it was still running, so the verdict of this
+run is not recorded here.
 
 An earlier whole run, stopped after its first checks, had failed structure on
 nine fill header bits that the interface defines as ignored, and electrical
@@ -27,6 +27,9 @@ repair, as in the bank. The slew miss came back on 66 other pins.
     PASS  routing      6 of 6 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  ir           2 of 2 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
 
 =============================  ===============  ===============
 figure                         first pass       this run
@@ -44,6 +47,7 @@ because case analysis holds it constant in both modes' constraints. The next
 layout should repair it after global routing with the case analysis lifted
 for that step only. The item stands in ``signoff/pending``.
 
-Unchecked at this commit: the result of drc, mutants, clocks, sdc,
-constrained and exceptions in this run, and flat timing across both levels,
-which reads this run's parasitics.
+Unchecked at this commit: the result of drc in this run (it passed on the
+first pass's grid, and the resized M7 to M9 grid with its many more vias has
+not been through the deck), the levels and record checks that close the run,
+and flat timing across both levels, which reads this run's parasitics.

@@ -63,8 +63,9 @@ Open, with their figures in `signoff/pending`:
   at the slice's ports, and a bench of the bank's own ports is still to be
   written.
 - The slice's whole sign-off run (`slice_signoff`) misses the slew limit on
-  66 scan-enable pins (0.343 ns against 0.32 ns). Its DRC, mutant, clock and
-  constraint results were still running at this commit.
+  66 scan-enable pins (0.343 ns against 0.32 ns). Every other check it had
+  finished passed, and its DRC of the resized grid was still running at this
+  commit.
 - `QUEUE_DEPTH` 1 fails three bench runs (config, pending_set and same_set,
   the latter two by a hang with fills outstanding), so only depth 2 is a
   working setting.
