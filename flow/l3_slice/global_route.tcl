@@ -34,6 +34,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10
+
+# scan enable tree
+# Case analysis holds scan_en constant in both modes, so no repair above sees the tree
+# that placement built behind its buffer, which the clock tree and the routes have since
+# loaded further. The case is lifted for this one repair, with a margin for detailed routing.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis $::scan_enable [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
