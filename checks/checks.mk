@@ -56,7 +56,7 @@ check-flat-timing:
 	  FLAT_TOP=l3_slice FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_NETLISTS="$(FLAT_NETLISTS)" \
 	  FLAT_SPEF="$(call flat_spef,$$tag)" $(CHECK_LAYOUT) -log $(CHECKS_BUILD)/flat/$$mode.$$corner.log \
 	  checks/flat_timing.tcl > /dev/null || status=1; \
-	  grep -hE 'worst slack|^Error|unannotated drivers' $(CHECKS_BUILD)/flat/$$mode.$$corner.log; \
+	  grep -hE 'worst slack|^Error|^unannotated drivers' $(CHECKS_BUILD)/flat/$$mode.$$corner.log; \
 	done; test $$status = 0
 
 # static drop against each level's share

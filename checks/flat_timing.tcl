@@ -31,7 +31,7 @@ foreach macro {fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
 foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
-link_design $top
+link_design -hier $top
 
 # parasitics
 # Each bank instance reads the bank's SPEF under its own path.
@@ -54,7 +54,38 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fak
 set_propagated_clock [all_clocks]
 
 # unannotated nets
-report_parasitic_annotation -report_unannotated
+# Tie cells and drivers with no load have no wire to extract. Any other driver without
+# parasitics fails the check.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unloaded 0
+set missing {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] == 1} {
+    if {[string match TIE* [get_property [get_cells -of_objects $pins] ref_name]]} {
+      incr unloaded
+      continue
+    }
+  } else {
+    set pins [get_ports -quiet $name]
+  }
+  if {[llength $pins] != 1} {
+    error "unannotated driver $name is neither a pin nor a port"
+  }
+  set net [get_nets -quiet -of_objects $pins]
+  set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
+  if {$loads == 0} {
+    incr unloaded
+  } else {
+    lappend missing $name
+  }
+}
+puts "unannotated drivers: $unloaded tie cells or drivers without load, [llength $missing] with loads"
+if {[llength $missing]} {
+  error "no parasitics on [llength $missing] loaded nets, first [lindex $missing 0]"
+}
 
 # slack
 set checks [expr {$corner eq "slow" ? {max min} : {min}}]
