@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The slice ``l3_slice`` is a hard block of 331.776 x 527.04 um for one place in a
+The slice ``l3_slice`` is a hard block of 317.952 x 527.04 um for one place in a
 column of eight slices on the coherent mesh. It has one clock, one synchronous
 reset and no analog supply. What the ports do is specified in the Slice
 interface. These notes give what the chip must do around it.

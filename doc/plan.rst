@@ -238,7 +238,7 @@ Slice
 ``u_bank_se`` MY on the east, so every bank's pins face the spine. The channel
 between the north and south banks is 8.64 um (12 um allowed), so the north banks
 start at y = 267.84 um, a multiple of 8.64 um. The spine is 89.856 um wide (52 x
-1.728 um). The slice outline is 331.776 x 527.04 um (0.175 mm2).
+1.728 um). The slice outline is 317.952 x 527.04 um (0.168 mm2).
 
 The spine width is set by the wires that cross the cut between the centre units
 and the north banks.
@@ -277,11 +277,15 @@ the spine's x range. The north edge carries ``req_``, ``rsp_`` and ``ring_in``
 (99 pins). Pins are on M5 and M7. Each ``ring_out`` bit sits at the x of its
 ``ring_in`` bit, so slices abut.
 
-The request input, write buffer and response FIFO sit in the north third of the
-spine, the queues, arbiter and encoders in the centre, and fill staging,
-writeback and miss FIFOs in the south third. Ring stage one sits a third of the
-way down and stage two at two thirds. ``u_reset`` takes ``rst_n`` at the south
-edge.
+The request input and the response output registers are held in a band at the
+north edge of the spine, and fill staging, the writeback output registers, the
+miss port and the reset's port register in a band 16 rows above the south edge.
+Ring stage one sits in a band a third of the way down and stage two at two
+thirds. The storage behind the ports (response and writeback FIFOs, write
+buffer), the queues, arbiter and encoders are left to the placer, which puts
+them between the bands by timing and wiring. An earlier floorplan that held
+the storage in the north and south thirds as well fenced its logic out of the
+bands and overflowed the global route along their edges.
 
 Clocking
 --------
