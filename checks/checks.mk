@@ -72,3 +72,85 @@ check-ir-slice:
 	@mkdir -p $(CHECKS_BUILD)/ir
 	IR_LEVEL=slice IR_DATABASE=$(SLICE_PLACED) IR_LIMIT=1.8 IR_BANK_POWER=$(BANK_POWER_FILE) \
 	  $(call check_layout,checks/ir_drop.tcl,$(CHECKS_BUILD)/ir/slice.log)
+
+# bad-input cases
+# Each case copies one input of the current build under build/checks/cases, spoils the copy with
+# its file from tests/cases, and runs the check's own target on it, with the check's output kept
+# beside the copy. A case passes only when the check fails with the message named for it.
+CASES_BUILD = $(CHECKS_BUILD)/cases
+CASES = floorplan-bank floorplan-slice scan-bank scan-slice xprop vt flat-timing ir-bank ir-slice
+
+.PHONY: check-cases $(addprefix check-case-,$(CASES))
+check-cases:
+	@failed=0; for name in $(CASES); do \
+	  output=$$($(MAKE) --no-print-directory check-case-$$name 2>&1) || failed=$$((failed + 1)); \
+	  grep '^case ' <<< "$$output" || echo "$$output"; \
+	done; \
+	echo "check-cases: $$(( $(words $(CASES)) - failed )) of $(words $(CASES)) cases failed as expected"; test $$failed = 0
+
+# Words: case, commands that make the bad input. Their output goes to the case's input.log.
+case_input = rm -rf $(CASES_BUILD)/$(1) && mkdir -p $(CASES_BUILD)/$(1) && \
+  { { $(2); } > $(CASES_BUILD)/$(1)/input.log 2>&1 || \
+  { echo "case $(1): the bad input could not be made: $$(tail -1 $(CASES_BUILD)/$(1)/input.log)"; exit 1; }; }
+
+# Words: case, target and its settings, expected message as an extended regular expression.
+case_check = $(MAKE) --no-print-directory $(2) CHECKS_BUILD=$(CASES_BUILD)/$(1)/checks > $(CASES_BUILD)/$(1)/check.log 2>&1; \
+  status=$$?; message=$$(grep -m1 -oE '$(3)' $(CASES_BUILD)/$(1)/check.log); \
+  if [ $$status = 0 ]; then echo "case $(1): check passed on a bad input"; exit 1; fi; \
+  if [ -z "$$message" ]; then echo "case $(1): check failed, but not with \"$(3)\""; exit 1; fi; \
+  echo "case $(1): check failed as expected: $$message"
+
+# Words: edit, original, copy, and the settings of a layout edit, which is a script that reads
+# CASE_INPUT and writes CASE_OUTPUT. A missing original, or a copy that a sed edit left unchanged,
+# is an error.
+present = { test -s $(1) || { echo "no file $(1)"; false; }; }
+edited_copy = $(call present,$(2)) && sed -f $(1) $(2) > $(3) && { ! cmp -s $(2) $(3) || { echo "$(1) leaves $(2) unchanged"; false; }; }
+edited_database = $(call present,$(2)) && $(4) CASE_INPUT=$(2) CASE_OUTPUT=$(3) $(CHECK_LAYOUT) $(1) && $(call present,$(3))
+
+# floorplan cases
+check-case-floorplan-bank:
+	@$(call case_input,floorplan-bank,$(call edited_database,tests/cases/floorplan_flipped_tag_macro.tcl,$(BANK_PLACED),$(CASES_BUILD)/floorplan-bank/l3_bank.odb))
+	@$(call case_check,floorplan-bank,check-floorplan-bank BANK_PLACED=$(CASES_BUILD)/floorplan-bank/l3_bank.odb,u_tag.sram.macro \([A-Z0-9]+\) has its pins [a-z]+$(comma) its logic [a-z]+)
+
+check-case-floorplan-slice:
+	@$(call case_input,floorplan-slice,$(call edited_database,tests/cases/floorplan_wide_bank_channel.tcl,$(SLICE_PLACED),$(CASES_BUILD)/floorplan-slice/l3_slice.odb))
+	@$(call case_check,floorplan-slice,check-floorplan-slice SLICE_PLACED=$(CASES_BUILD)/floorplan-slice/l3_slice.odb,channel of [0-9.]+ um between [a-z_]+ and [a-z_]+ is over 12 um)
+
+# scan cases
+check-case-scan-bank:
+	@$(call case_input,scan-bank,$(call edited_copy,tests/cases/scan_bank_flop_enable_tied_low.sed,$(bank_netlist),$(CASES_BUILD)/scan-bank/l3_bank.v))
+	@$(call case_check,scan-bank,check-scan-bank bank_netlist=$(CASES_BUILD)/scan-bank/l3_bank.v,scan chain [0-9]+ lost or changed bits)
+
+check-case-scan-slice:
+	@$(call case_input,scan-slice,$(call edited_copy,tests/cases/scan_slice_flop_enable_tied_low.sed,$(slice_netlist),$(CASES_BUILD)/scan-slice/l3_slice.v))
+	@$(call case_check,scan-slice,check-scan-slice slice_netlist=$(CASES_BUILD)/scan-slice/l3_slice.v,scan chain [0-9]+ lost or changed bits)
+
+# unknowns after reset
+XPROP_CASE_SOURCE = rtl/l3_wb_out.sv
+check-case-xprop:
+	@$(call case_input,xprop,$(call edited_copy,tests/cases/xprop_writeback_unreset.sed,$(XPROP_CASE_SOURCE),$(CASES_BUILD)/xprop/$(notdir $(XPROP_CASE_SOURCE))))
+	@$(call case_check,xprop,check-xprop 'SLICE_RTL=$(patsubst $(XPROP_CASE_SOURCE),$(CASES_BUILD)/xprop/$(notdir $(XPROP_CASE_SOURCE)),$(SLICE_RTL))',xprop: [1-9][0-9]* of [0-9]+ edges after reset with an unknown control output)
+
+# threshold voltage mix
+check-case-vt:
+	@$(call case_input,vt,$(call edited_copy,tests/cases/vt_low_to_super_low.sed,$(bank_netlist),$(CASES_BUILD)/vt/l3_bank.v))
+	@$(call case_check,vt,check-vt bank_netlist=$(CASES_BUILD)/vt/l3_bank.v,SLVT share over [0-9.]+% at [0-9]+ levels)
+
+# flat timing
+# The bank's parasitics are linked into the case's sign-off folder unchanged.
+flat_case = $(CASES_BUILD)/flat-timing/signoff
+check-case-flat-timing:
+	@$(call case_input,flat-timing,mkdir -p $(flat_case)/l3_slice/parasitics $(flat_case)/l3_bank/parasitics $(foreach tag,SS FF, && \
+	  $(call edited_copy,tests/cases/flat_timing_every_tenth_net_unextracted.sed,$(SIGNOFF_BUILD)/l3_slice/parasitics/$(tag).spef,$(flat_case)/l3_slice/parasitics/$(tag).spef) && \
+	  $(call present,$(SIGNOFF_BUILD)/l3_bank/parasitics/$(tag).spef) && ln -s $(abspath $(SIGNOFF_BUILD)/l3_bank/parasitics/$(tag).spef) $(flat_case)/l3_bank/parasitics/$(tag).spef))
+	@$(call case_check,flat-timing,check-flat-timing SIGNOFF_BUILD=$(flat_case),no parasitics on [0-9]+ loaded nets)
+
+# static drop
+check-case-ir-bank:
+	@$(call case_input,ir-bank,$(call edited_database,tests/cases/ir_straps_thinned.tcl,$(BANK_PLACED),$(CASES_BUILD)/ir-bank/l3_bank.odb,CASE_LAYER=M5))
+	@$(call case_check,ir-bank,check-ir-bank BANK_PLACED=$(CASES_BUILD)/ir-bank/l3_bank.odb,static drop over [0-9.]+% on [0-9]+ rails)
+
+# The slice's case takes the bank's power from the real bank check, as the real slice check does.
+check-case-ir-slice:
+	@$(call case_input,ir-slice,$(call present,$(BANK_POWER_FILE)) && $(call edited_database,tests/cases/ir_straps_thinned.tcl,$(SLICE_PLACED),$(CASES_BUILD)/ir-slice/l3_slice.odb,CASE_LAYER=M7))
+	@$(call case_check,ir-slice,check-ir-slice SLICE_PLACED=$(CASES_BUILD)/ir-slice/l3_slice.odb BANK_POWER_FILE=$(BANK_POWER_FILE),static drop over [0-9.]+% on [0-9]+ rails)

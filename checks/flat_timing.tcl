@@ -75,7 +75,9 @@ foreach line [split $annotation \n] {
     error "unannotated driver $name is neither a pin nor a port"
   }
   set net [get_nets -quiet -of_objects $pins]
-  set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
+  # An output port is a load too.
+  set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+    [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
   if {$loads == 0} {
     incr unloaded
   } else {
