@@ -11,7 +11,7 @@ help:
 	@echo "bank: synth-bank ... place-bank clock-tree-bank global-route-bank detailed-route-bank final-bank gds-bank views-bank"
 	@echo "slice: synth-slice ... place-slice clock-tree-slice global-route-slice detailed-route-slice final-slice gds-slice views-slice"
 	@echo "handoff: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff"
-	@echo "checks: check-floorplan-bank check-floorplan-slice check-scan-bank check-scan-slice check-xprop check-vt check-flat-timing check-ir-bank check-ir-slice"
+	@echo "checks: check-floorplan-bank check-floorplan-slice check-scan-bank check-scan-slice check-xprop check-vt check-flat-timing check-ir-bank check-ir-slice, and check-cases on spoiled inputs"
 	@echo "ci: the bank through placement, and the equivalence of its placed netlist"
 	@echo "model: the protocol models"
 
@@ -45,7 +45,8 @@ ci: ci-bank equiv-bank
 # goes first, since the slice is built on its views and its flat timing reads the bank's
 # parasitics.
 signoff_steps := signoff-bank signoff-slice check-floorplan-bank check-floorplan-slice \
-  check-scan-bank check-scan-slice check-xprop check-vt check-flat-timing check-ir-bank check-ir-slice
+  check-scan-bank check-scan-slice check-xprop check-vt check-flat-timing check-ir-bank check-ir-slice \
+  check-cases
 .PHONY: signoff
 signoff:
 	@failed=""; for step in $(signoff_steps); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
