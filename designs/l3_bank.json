@@ -27,43 +27,24 @@
     "sync": true
   },
   "bench": {
-    "top": "l3_slice_tb",
+    "top": "l3_bank_tb",
     "files": [
-      "rtl/l3_ring.sv",
-      "rtl/l3_reset.sv",
-      "rtl/l3_cfg.sv",
-      "rtl/l3_ecc_encode.sv",
-      "rtl/l3_fill_in.sv",
-      "rtl/l3_rsp_out.sv",
-      "rtl/l3_wb_out.sv",
-      "rtl/l3_req_in.sv",
-      "rtl/l3_queue.sv",
-      "rtl/l3_fill_queue.sv",
-      "rtl/l3_write_buffer.sv",
-      "rtl/l3_counters.sv",
-      "rtl/l3_arbiter.sv",
-      "rtl/l3_miss_out.sv",
-      "rtl/l3_slice.sv",
-      "model/l3_model.sv",
-      "tb/l3_slice_tb.sv"
+      "tb/l3_bank_tb.sv"
     ],
     "inc": [
       "tb"
     ],
-    "instance": "dut.u_bank_nw",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=ring",
-      "+test=miss_fill",
-      "+test=writes",
-      "+test=errors",
-      "+test=config",
-      "+test=backpressure",
-      "+test=reset",
-      "+test=prefetch_flood",
-      "+test=pending_set",
-      "+test=same_set"
+      "+test=init",
+      "+test=basic",
+      "+test=tags",
+      "+test=ecc",
+      "+test=replacement",
+      "+test=prefetch",
+      "+test=retry",
+      "+test=traffic",
+      "+test=crowded",
+      "+test=reset"
     ]
   },
   "spec": "doc/interface.rst",

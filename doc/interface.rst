@@ -870,7 +870,7 @@ at which the bank captures it.
      - out
      - 3
      - E6
-     - hit way or victim way
+     - hit way or victim way, not defined on a retry
    * - ``res_victim_dirty``
      - out
      - 1
@@ -919,8 +919,9 @@ at which the bank captures it.
    * - ``cfg_demand_insert``
      - in
      - 2
-     - E5
-     - demand insertion value, used in the E4 to E5 stage
+     - E3
+     - demand insertion value, taken with the lookup and used in the E4 to
+       E5 stage
    * - ``scan_en``
      - in
      - 1
