@@ -35,7 +35,7 @@ $(BANK_BUILD)/1_synth.stamp: FORCE
 define bank_stage
 $(1): $$(BANK_BUILD)/$(4).stamp
 $$(BANK_BUILD)/$(4).stamp: $$(BANK_BUILD)/$(3).stamp FORCE
-	$$(call run_stage,$(1),$$@,$$(wildcard $$(BANK_BUILD)/$(3).odb $$(BANK_BUILD)/$(3).v) $$(BANK_FLOW)/libraries.tcl $$(BANK_FLOW)/$(2).tcl $$(BANK_SDC_FILES) tools/layout_stage.tcl,$$(bank_settings),$$(BANK_BUILD)/$(4).odb,$$(call layout,$$(BANK_FLOW)/$(2).tcl,$$(BANK_BUILD)/$(4).log) || { tail -30 $$(BANK_BUILD)/$(4).log; false; })
+	$$(call run_stage,$(1),$$@,$$(wildcard $$(BANK_BUILD)/$(3).odb $$(BANK_BUILD)/$(3).v) $$(BANK_FLOW)/libraries.tcl $$(BANK_FLOW)/$(2).tcl flow/scan_reorder.tcl $$(BANK_SDC_FILES) tools/layout_stage.tcl,$$(bank_settings),$$(BANK_BUILD)/$(4).odb,$$(call layout,$$(BANK_FLOW)/$(2).tcl,$$(BANK_BUILD)/$(4).log) || { tail -30 $$(BANK_BUILD)/$(4).log; false; })
 endef
 $(eval $(call bank_stage,floorplan-bank,floorplan,1_synth,2_1_floorplan))
 $(eval $(call bank_stage,scan-bank,scan,2_1_floorplan,2_2_scan))

@@ -45,7 +45,7 @@ $(SLICE_BUILD)/1_synth.stamp: FORCE
 # layout stages
 # Words: target, script, inputs, this stage. Each stage reads the previous stage's database, or
 # the netlist, and saves its own database and DEF.
-slice_views = $(SLICE_FLOW)/libraries.tcl $(SLICE_FLOW)/scan_swap.tcl $(SLICE_FLOW)/scan_stitch.tcl $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) tools/layout_stage.tcl
+slice_views = $(SLICE_FLOW)/libraries.tcl $(SLICE_FLOW)/scan_swap.tcl $(SLICE_FLOW)/scan_stitch.tcl flow/scan_reorder.tcl $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) tools/layout_stage.tcl
 define slice_stage
 $(1): $$(SLICE_BUILD)/$(4).stamp
 $$(SLICE_BUILD)/$(4).stamp: $(3) FORCE

@@ -136,6 +136,10 @@ detailed_placement
 estimate_parasitics -placement
 repair_clock_tree -max_skew 20 -rounds 4
 
+# scan order by clock leaf
+set scan_chains $::env(BANK_SCAN_CHAINS)
+source flow/scan_reorder.tcl
+
 # tree as built
 set reports $build/reports
 file mkdir $reports

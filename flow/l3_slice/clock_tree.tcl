@@ -51,6 +51,10 @@ foreach corner $slice_corners {
 }
 report_clock_latency -include_internal_latency -digits 1 > $reports/5_1_cts_latency.txt
 
+# scan order by clock leaf
+set scan_chains $::env(SPINE_SCAN_CHAINS)
+source flow/scan_reorder.tcl
+
 # port budgets behind the tree
 # With the tree built, the constraints are read again so that the port
 # delays count from the mean arrival at the spine's registers.
