@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-export THREADS ?= 4
+export THREADS ?= 8
 
 .PHONY: help ci FORCE
 help:

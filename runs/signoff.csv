@@ -11,3 +11,18 @@ l3_bank,setup_slack_ns,0.165526
 l3_bank,synth_cells,7774
 l3_bank,timed_endpoints,14522
 l3_bank,wire_length_um,305405
+l3_slice,bench_hit_bits_per_cycle,256
+l3_slice,bench_hit_latency_cycles,9
+l3_slice,bench_ring_latency_cycles,2
+l3_slice,cell_area_um2,8823
+l3_slice,core_area_um2,167573
+l3_slice,die_area_um2,167573
+l3_slice,excepted_endpoints,0
+l3_slice,exceptions,1
+l3_slice,hold_slack_ns,0.008762
+l3_slice,period_ns,1.25
+l3_slice,power_mw,212.001
+l3_slice,setup_slack_ns,0.090484
+l3_slice,synth_cells,31768
+l3_slice,timed_endpoints,53918
+l3_slice,wire_length_um,1.06306e+06
