@@ -316,6 +316,10 @@ data macro is counted as accessed at 5 mW and every check and tag macro at 3 mW,
 so a bank's macros draw 8 x 5 + 2 x 3 + 3 = 49 mW (est.) and the slice's 196 mW
 (est.). With the cells the slice is planned at about 1.6 W/mm2 (est.).
 
+Sign-off adds these figures to the macros' own Liberty power. The bank's whole
+run ``bank_second_pass`` gives 79.1 mW on its traffic test at TT, of which the
+macros take 74.4 mW, and the slice's sign-off counts each bank at that figure.
+
 The bumps of each rail stand on a 50 um grid, and the VDD grid is offset from
 the VSS grid by 25 um in both directions, so that bumps of both rails stand over
 every part of each bank. Both arrays take sites of one 25 um grid centred on

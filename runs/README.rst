@@ -18,4 +18,10 @@ run                     stage reached     WNS      TNS    hold              over
 ``slice_ir``            fill              +102.5   0      +8.9 (FF)         0         0          127,931 um2 (76%)
 ``bank_signoff``        whole sign-off    +164.1   0      +6.2 (FF)         174       0          16,326 um2 (55%)
 ``slice_signoff``       whole sign-off    +113.5   0      +8.3 (FF)         0         not read   127,931 um2 (76%)
+``bank_second_pass``    whole sign-off    +165.5   0      +8.3 (FF)         710       0          16,142 um2 (55%)
+``slice_second_pass``   whole sign-off    +90.5    0      +8.8 (FF)         12        0          127,068 um2 (76%)
 ======================  ================  =======  =====  ================  ========  =========  ==================
+
+The overflow column counts the tracks over the router's adjusted capacity at
+global routing, all of which lie within the tracks that exist. The DRC counts
+of the whole sign-off runs are the deck's, on its sample of windows.

@@ -6,7 +6,7 @@ l3_bank,excepted_endpoints,0
 l3_bank,exceptions,1
 l3_bank,hold_slack_ns,0.008276
 l3_bank,period_ns,1.25
-l3_bank,power_mw,77.7498
+l3_bank,power_mw,79.0547
 l3_bank,setup_slack_ns,0.165526
 l3_bank,synth_cells,7774
 l3_bank,timed_endpoints,14522
@@ -21,7 +21,7 @@ l3_slice,excepted_endpoints,0
 l3_slice,exceptions,1
 l3_slice,hold_slack_ns,0.008762
 l3_slice,period_ns,1.25
-l3_slice,power_mw,212.001
+l3_slice,power_mw,332.401
 l3_slice,setup_slack_ns,0.090484
 l3_slice,synth_cells,31768
 l3_slice,timed_endpoints,53918

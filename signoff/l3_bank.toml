@@ -50,3 +50,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The bank bench's random spine traffic at full rate, with lookups, installs, evicts and reads
+# in every set, stands for the bank's workload.
+[power]
+workload = "test=traffic"
