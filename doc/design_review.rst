@@ -160,6 +160,19 @@ Interface review
      - Only an uncorrectable or bad-request fill is poisoned. A corrected fill
        is installed with normal check bits.
      - ``+test=errors``, refetch of a line evicted as corrected
+   * - S5
+     - The bank's interface gave ``cfg_demand_insert`` the edge E5, while the
+       bank takes it with the lookup at E3. A spine that changed the value
+       between E3 and E5 would see the old value used.
+     - minor
+     - The edge is E3, and the value is used in the E4 to E5 stage.
+     - the bank bench, which holds the value from E3 to E5
+   * - S6
+     - ``res_way`` was stated as the hit way or victim way on every result,
+       and a retry has neither.
+     - minor
+     - ``res_way`` is not defined on a retry.
+     - the bank bench, which checks ``res_way`` only on hits and misses
 
 Protocol models
 ---------------

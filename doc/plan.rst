@@ -496,7 +496,17 @@ over all banks and cores, throughput and power activity), ``latency``,
 ``ring``, ``miss_fill``, ``writes``, ``errors``, ``config``,
 ``backpressure``, ``reset``, ``prefetch_flood``, ``pending_set`` and
 ``same_set``. It prints ``FIGURE hit_bits_per_cycle``, ``FIGURE
-hit_latency_cycles`` and ``FIGURE ring_latency_cycles``. Two protocol models,
+hit_latency_cycles`` and ``FIGURE ring_latency_cycles``.
+
+The bank testbench is written from the Slice interface, section Bank partition
+interface, and drives the bank's ports alone. It keeps a model of every way
+(state, tag, replacement value, prefetched bit, data and check bits) and checks
+every result and read beat. Its runs are ``init``, ``basic``, ``tags``,
+``ecc``, ``replacement``, ``prefetch``, ``retry``, ``traffic``, ``crowded`` and
+``reset``. Errors are stored through ``wr_check``, and ``traffic`` gives the
+bank's power activity.
+
+Two protocol models,
 one of the messages and one of the bank pipeline, check ownership, data, order
 and deadlock. Their results are listed in the Design review, section Protocol
 models.
@@ -507,8 +517,9 @@ Status
 The first synthesis gave 7,785 cells for a bank (2,697 flops), about a third
 of the requirements' planning figure of 22,000, with every function at full
 size. Placed and routed with scan, the clock tree and hold buffers, a bank has
-15,436 instances. The top synthesized to 31,808 cells at ``QUEUE_DEPTH`` 2
-(12,294 flops), against 20,000 planned. Most of the top is flops that the
+11,733 cells (run ``bank_second_pass``). The top synthesized to 31,808 cells at
+``QUEUE_DEPTH`` 2 (12,294 flops), against 20,000 planned, and to 31,768 on the
+banks' final views. Most of the top is flops that the
 interface fixes: the response FIFO (2,720), the write buffer (2,048), the
 writeback FIFO, fill staging, the ring (608) and the queues.
 
