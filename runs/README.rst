@@ -20,6 +20,7 @@ run                     stage reached     WNS      TNS    hold              over
 ``slice_signoff``       whole sign-off    +113.5   0      +8.3 (FF)         0         not read   127,931 um2 (76%)
 ``bank_second_pass``    whole sign-off    +165.5   0      +8.3 (FF)         710       0          16,142 um2 (55%)
 ``slice_second_pass``   whole sign-off    +90.5    0      +8.8 (FF)         12        0          127,068 um2 (76%)
+``signoff_clean``       both, from clean  +90.5    0      +8.3 (FF, flat)   12        0          as above
 ======================  ================  =======  =====  ================  ========  =========  ==================
 
 The overflow column counts the tracks over the router's adjusted capacity at

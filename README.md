@@ -27,7 +27,7 @@ that gave them. Timing is signed off at SS with 5% OCV, and hold also at FF.
 |---|---|---|---|
 | clock 1.25 ns, bank | setup and hold met | +165.5 ps setup (SS), +8.3 ps hold (FF) | `bank_second_pass` |
 | clock 1.25 ns, top | setup and hold met | +90.5 ps setup (SS), +8.8 ps hold (FF), banks by their views | `slice_second_pass` |
-| flat timing, both levels | setup and hold met | +101.0 ps setup (SS), +23.6 ps hold (SS), +8.3 ps hold (FF) | `make check-flat-timing` on `slice_second_pass` |
+| flat timing, both levels | setup and hold met | +101.0 ps setup (SS), +23.6 ps hold (SS), +8.3 ps hold (FF) | `make check-flat-timing` in `signoff_clean` |
 | hit throughput | at least 256 bits a cycle | 256 | bench `workload` |
 | hit latency, first beat | at most 10 cycles | 9 | bench `latency` |
 | ring segment | exactly 2 cycles | 2 | bench `ring` |
@@ -35,7 +35,7 @@ that gave them. Timing is signed off at SS with 5% OCV, and hold also at FF.
 | bank starting utilization | 53% | 53.5% | `make check-floorplan-bank` |
 | outlines, taller than wide | fixed at RTL freeze | bank 114.048 x 259.2 um, slice 317.952 x 527.04 um | floorplan |
 | channel between banks | at most 12 um | 8.64 um | `make check-floorplan-slice` |
-| SLVT share | at most 35% | bank 10.0%, slice 6.8%, flat 8.2% | `make check-vt` |
+| SLVT share | at most 35% | bank 9.9%, slice 6.0%, flat 7.8% | `make check-vt` in `signoff_clean` |
 | static IR drop, bank | 0.7% | 0.37% | `bank_second_pass` |
 | static IR drop, top | 1.8% | 0.66% VDD, 0.55% VSS | `slice_second_pass` |
 | scan | full scan, chains of about 500 | bank 6 x 450, spine 24 x 512, 48 chains at the slice | `make check-floorplan-slice`, `make check-scan-slice` |
@@ -53,7 +53,10 @@ the stated figures.
 
 Both levels are signed off: the whole sign-off runs `bank_second_pass` and
 `slice_second_pass` end in SIGNOFF PASS, and the slice's levels check found the
-bank's run passed on the same GDS and RTL.
+bank's run passed on the same GDS and RTL. `make signoff` from a clean
+checkout of `9630534` (run `signoff_clean`) rebuilt both levels, passed both
+sign-offs with their figures equal to the record, and passed every project
+check and spoiled-input case in 37 minutes.
 
 Closed: the specification and review table, the protocol models, the RTL with
 the slice's bench and the bank's own bench (all runs pass, coverage and both
@@ -87,8 +90,11 @@ Noticed and left:
 
 ## Building
 
-`make signoff` rebuilds both levels from a clean checkout and runs the
-sign-off command on `l3_bank` and then `l3_slice`. Stages are stamped by the
+`make signoff` rebuilds both levels from a clean checkout to GDS and views,
+runs the sign-off command on `l3_bank` and then `l3_slice` in both modes at
+every corner, then the project's own checks and their spoiled-input cases
+(`checks/README.rst`). It takes about 37 minutes at the default 8 threads, and
+results repeat exactly only at the same thread count. Stages are stamped by the
 content of their inputs. `make model` runs the protocol models (outside CI).
 `.ci/run` is the landing check. The build folder `build/` may be a link to a
 cache folder.
