@@ -92,13 +92,15 @@ Noticed and left:
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and views,
 runs the sign-off command on `l3_bank` and then `l3_slice` in both modes at
-every corner, then the project's own checks and their spoiled-input cases
-(`checks/README.rst`). It takes about 37 minutes at the default 8 threads, and
-results repeat exactly only at the same thread count. Stages are stamped by the
+every corner, then the project's own checks and their spoiled-input cases,
+which the Project checks manual in `checks/` describes. It takes about 37
+minutes at the default 8 threads, and results repeat exactly only at the same
+thread count. Stages are stamped by the
 content of their inputs. `make model` runs the protocol models (outside CI).
 `.ci/run` is the landing check. The build folder `build/` may be a link to a
 cache folder.
 
 The project needs the sign-off command `signoff` (only SIGNOFF PASS counts as
-signed off), the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, Verilator, OpenROAD, KLayout and, for `make model`, rumur.
+signed off), the synthesis, layout, simulation and equivalence tools that the
+Tools manual in `tools/` names, Verilator, OpenROAD, KLayout and, for `make
+model`, rumur.
