@@ -523,6 +523,19 @@ banks' final views. Most of the top is flops that the
 interface fixes: the response FIFO (2,720), the write buffer (2,048), the
 writeback FIFO, fill staging, the ring (608) and the queues.
 
+Planned sizes
+~~~~~~~~~~~~~
+
+The requirements call every cell count an estimate until trial synthesis, so
+the planned sizes are now the trial counts. A bank is planned at 7,785 cells
+synthesized and about 11,700 placed, and the top at 31,808 synthesized. The
+size limits are ceilings at about twice these counts, 16,000 cells for a bank
+and 64,000 for the top. Four banks and the top were planned at about 108,000
+placed cells in all.
+
+Queue depth
+~~~~~~~~~~~
+
 A trial synthesis at each queue depth gave 24,650 cells at depth 1, 31,808 at
 depth 2 and 37,427 at depth 3. Depth 1 comes nearest the planned 20,000, but
 the throughput target is stated for depth 2. The testbench, built once with
