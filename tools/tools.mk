@@ -43,10 +43,6 @@ equivalence = rm -rf $(4) && mkdir -p $(4)/in && \
   ( cd $$(realpath $(4)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 ); status=$$?; \
   grep -h Verdict $(4)/run.log | sed "s/.*Verdict/Verdict/"; test $$status = 0
 
-# alias that the landing checks name
-.PHONY: eqcheck-bank
-eqcheck-bank: equiv-bank
-
 # project checks
 # The layout tool runs the check scripts under checks/ and the timer traces the scan chains and
 # counts cells. Words: script, log.
