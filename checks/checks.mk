@@ -78,7 +78,7 @@ check-ir-slice:
 # its file from tests/cases, and runs the check's own target on it, with the check's output kept
 # beside the copy. A case passes only when the check fails with the message named for it.
 CASES_BUILD = $(CHECKS_BUILD)/cases
-CASES = floorplan-bank floorplan-slice scan-bank scan-slice xprop vt flat-timing ir-bank ir-slice
+CASES = floorplan-bank floorplan-slice scan-bank scan-slice xprop vt flat-timing ir-bank ir-slice power-sources
 
 .PHONY: check-cases $(addprefix check-case-,$(CASES))
 check-cases:
@@ -154,3 +154,33 @@ check-case-ir-bank:
 check-case-ir-slice:
 	@$(call case_input,ir-slice,$(call present,$(BANK_POWER_FILE)) && $(call edited_database,tests/cases/ir_straps_thinned.tcl,$(SLICE_PLACED),$(CASES_BUILD)/ir-slice/l3_slice.odb,CASE_LAYER=M7))
 	@$(call case_check,ir-slice,check-ir-slice SLICE_PLACED=$(CASES_BUILD)/ir-slice/l3_slice.odb BANK_POWER_FILE=$(BANK_POWER_FILE),static drop over [0-9.]+% on [0-9]+ rails)
+
+# generated power sources
+# The slice's sign-off configuration carries the bump points that its power stage writes. The
+# lines between the configuration's markers must equal the stage's list.
+SLICE_CONFIG ?= signoff/l3_slice.toml
+SLICE_SOURCES ?= $(SLICE_BUILD)/reports/2_power_sources.toml
+generated_sources = sed -n '/^\# begin generated power sources/,/^\# end generated power sources/p' $(1) | grep -v '^\#'
+.PHONY: check-power-sources update-power-sources
+check-power-sources:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call present,$(SLICE_CONFIG)) && $(call present,$(SLICE_SOURCES)) && \
+	$(call generated_sources,$(SLICE_CONFIG)) > $(CHECKS_BUILD)/power_sources.toml; \
+	points=$$(grep -o '\["M9"' $(SLICE_SOURCES) | wc -l); \
+	if [ $$points = 0 ]; then echo "power sources: no points in $(SLICE_SOURCES)"; exit 1; fi; \
+	if cmp -s $(CHECKS_BUILD)/power_sources.toml $(SLICE_SOURCES); then \
+	  echo "power sources: the configuration's $$points points equal the power stage's list"; \
+	else \
+	  differing=$$(diff $(CHECKS_BUILD)/power_sources.toml $(SLICE_SOURCES) | grep -c '^[<>]'); \
+	  echo "power sources: $$differing lines of $(SLICE_CONFIG) differ from the power stage's list"; exit 1; \
+	fi
+
+update-power-sources:
+	@$(call present,$(SLICE_SOURCES)) && \
+	awk -v list=$(SLICE_SOURCES) '/^\# begin generated power sources/ { block = 1 } \
+	  block && /^\# end generated power sources/ { while ((getline line < list) > 0) print line; block = 0 } \
+	  !block || /^\#/ { print }' $(SLICE_CONFIG) > $(SLICE_CONFIG).new && mv $(SLICE_CONFIG).new $(SLICE_CONFIG)
+
+check-case-power-sources:
+	@$(call case_input,power-sources,$(call edited_copy,tests/cases/power_sources_point_moved.sed,$(SLICE_CONFIG),$(CASES_BUILD)/power-sources/l3_slice.toml))
+	@$(call case_check,power-sources,check-power-sources SLICE_CONFIG=$(CASES_BUILD)/power-sources/l3_slice.toml,[0-9]+ lines of [^ ]+ differ from the power stage.s list)
