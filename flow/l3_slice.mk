@@ -82,7 +82,7 @@ slice_gds = klayout -zz -rd design=l3_slice -rd tech=$(PLATFORM_DIR)/KLayout/asa
   -rd def_file=$(SLICE_BUILD)/6_final.def -rd output=$(SLICE_BUILD)/6_final.gds -r $(SLICE_FLOW)/gds.py \
   > $(SLICE_BUILD)/6_final_gds.log 2>&1
 
-.PHONY: gds-slice views-slice handoff signoff-slice picture-final-slice
+.PHONY: gds-slice views-slice signoff-slice picture-final-slice
 gds-slice: $(SLICE_BUILD)/6_final_gds.stamp
 $(SLICE_BUILD)/6_final_gds.stamp: $(SLICE_BUILD)/6_final.stamp FORCE
 	$(call run_stage,gds-slice,$@,$(SLICE_BUILD)/6_final.def $(SLICE_FLOW)/gds.py $(BANK_GDS),$(SLICE_LEFS) $(BANK_CELL_GDS),$(SLICE_BUILD)/6_final.gds,$(slice_gds) || { tail -20 $(SLICE_BUILD)/6_final_gds.log; false; })
@@ -103,21 +103,6 @@ $(eval $(call slice_view,constraints,$(SLICE_BUILD)/views/l3_slice.spef $(SLICE_
 # the bank's parasitics and constraints for the hand-off
 $(BANK_BUILD)/views_handoff.stamp: $(BANK_BUILD)/6_final.stamp FORCE
 	$(call run_stage,views-handoff-bank,$@,$(BANK_BUILD)/6_final.odb $(SLICE_FLOW)/bank_handoff.tcl $(BANK_FLOW)/libraries.tcl $(BANK_SDC_FILES),$(THREADS),$(BANK_BUILD)/views/l3_bank.spef $(BANK_BUILD)/views/l3_bank.sdc,$(call layout,$(SLICE_FLOW)/bank_handoff.tcl,$(BANK_BUILD)/views_handoff.log) || { tail -30 $(BANK_BUILD)/views_handoff.log; false; })
-
-# hand-off
-# Each level's GDS, LEF, Liberty of every corner, netlist, parasitics and constraints.
-HANDOFF := $(BUILD)/handoff
-handoff_bank = $(BANK_BUILD)/6_final.gds $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_TYPICAL) $(BANK_LIB_FAST) \
-  $(BANK_BUILD)/6_final.v $(BANK_BUILD)/views/l3_bank.spef $(BANK_BUILD)/views/l3_bank.sdc
-handoff_slice = $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/views/l3_slice.lef \
-  $(foreach corner,slow typical fast,$(SLICE_BUILD)/views/l3_slice_$(corner).lib) $(SLICE_BUILD)/6_final.v \
-  $(SLICE_BUILD)/views/l3_slice.spef $(SLICE_BUILD)/views/l3_slice.sdc
-handoff: gds-bank views-bank gds-slice views-slice $(BANK_BUILD)/views_handoff.stamp
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/l3_bank $(HANDOFF)/l3_slice
-	for file in $(handoff_bank); do cp $$file $(HANDOFF)/l3_bank/$$(basename $$file | sed 's/^6_final/l3_bank/'); done
-	for file in $(handoff_slice); do cp $$file $(HANDOFF)/l3_slice/$$(basename $$file | sed 's/^6_final/l3_slice/'); done
-	cd $(HANDOFF) && sha256sum */* > contents.sha256
-	@echo "handoff: $$(find $(HANDOFF) -name "l3_*" -type f | wc -l) files in $(HANDOFF)"
 
 # sign-off of the slice, rebuilt to GDS
 signoff-slice: gds-bank views-bank gds-slice picture-final-slice
