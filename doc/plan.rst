@@ -275,7 +275,11 @@ the spine's x range. The north edge carries ``req_``, ``rsp_`` and ``ring_in``
 (644 pins). The south edge carries ``ring_out``, ``miss_``, ``fill_``, ``wb_``
 (918 pins) and ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``
 (99 pins). Pins are on M5 and M7. Each ``ring_out`` bit sits at the x of its
-``ring_in`` bit, so slices abut.
+``ring_in`` bit, so slices abut. Counted from the die's first M5 track, the
+north edge's ports take every third track and the south edge's the two tracks
+between, so that where two slices abut no port meets a port of the other slice
+on its layer. The pin stage fails when a pin lands off its track or meets
+another slice's pin other than its ring partner.
 
 The request input and the response output registers are held in a band at the
 north edge of the spine, and fill staging, the writeback output registers, the
