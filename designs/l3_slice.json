@@ -26,6 +26,7 @@
     "rtl/l3_counters.sv",
     "rtl/l3_arbiter.sv",
     "rtl/l3_miss_out.sv",
+    "rtl/l3_inflight.sv",
     "rtl/l3_slice.sv"
   ],
   "inc": [],

@@ -472,35 +472,58 @@ always goes before the install into that way. An evict is granted only after its
 answers on the response port is ready, new ``RD`` lookups are held, so a stream
 of hits cannot starve a fill or a write acknowledge.
 
+When no evict or install is granted, one lookup is granted by weighted round
+robin over 16 requesters. Requester r is 8 times the class (0 demand, 1
+prefetch) plus the core. ``RD`` and ``WR`` use the demand queue of their core,
+and ``PF`` the prefetch queue.
+
+A lookup leaves its queue when it is granted and takes an entry of the
+in-flight table, which has 8 entries shared by all requesters. The lookup keeps
+its table entry until its result at E6, and a lookup that is retried keeps it
+until the result of a later grant that is not a retry. A retried lookup still
+belongs to its core and class, and it is granted again from its table entry,
+so it never needs a second one. An entry freed by a result at E6 can be taken
+by the grant at E7. A requester holds at most 3 table entries, counted the
+same way.
+
 A lookup that is retried for want of a fill-queue entry (granted with
 ``lk_alloc`` low) becomes eligible again whenever its core has a free entry. A
 lookup retried on a pending line or a fully pending set becomes eligible again
 once an install to its bank and set has been granted after its own grant. An
 install counts from its grant for this rule.
 
-When no evict or install is granted, one lookup is granted by weighted round
-robin over 16 requesters. Requester r is 8 times the class (0 demand, 1
-prefetch) plus the core. ``RD`` and ``WR`` use the demand queue of their core,
-and ``PF`` the prefetch queue.
+A queue entry is eligible when no older entry of its queue to the same line is
+still in the queue, no older lookup of its queue to the same line holds a table
+entry (in flight or retried), a table entry is free, its requester holds fewer
+than 3 table entries, and the bank slot and other resources its lookup reserves
+are free. A retried lookup is eligible when its retry condition has cleared and
+the resources its lookup reserves are free. It needs no free table entry.
 
-A queue entry is eligible when it is not in flight (granted and awaiting its
-result), no older entry of its queue to the same line is in flight or retried,
-its retry condition (if any) has cleared, and the bank slot and other resources
-its lookup reserves are free. A requester's candidate is its oldest eligible
-entry. Every requester has a credit counter. Among eligible requesters with
-credit, a rotating pointer picks the first after the last winner, and the winner
-loses one credit. When no eligible requester has credit, every counter reloads
-from its effective weight, and in the same cycle the pointer picks among the
+A requester's candidate is its eligible retried lookup, the one in the lowest
+table entry if it has several, and otherwise its oldest eligible queue entry.
+Every requester has a credit counter. Among eligible requesters with credit, a
+rotating pointer picks the first after the last winner, and the winner loses
+one credit. When no eligible requester has credit, every counter reloads from
+its effective weight, and in the same cycle the pointer picks among the
 eligible requesters whose new credit is not zero, or among all eligible
 requesters if none has. At reset every counter is zero and the pointer starts at
 requester 0.
 
+While every table entry is taken, no lookup is granted from a queue, and
+retried lookups, evicts and installs are granted as usual. Evicts and installs
+never take a table entry. A lookup in flight frees its entry or becomes a
+retried lookup within four cycles of its grant. A retried lookup waits only for
+an install to its set or for a free fill-queue entry of its core, and both come
+from installs, evicts, ``WRITEBACK`` commands and writeback beats, none of
+which waits for the table. A full table therefore cannot deadlock.
+
 The effective weights follow two counters of each core, both 16 bits and
 saturating.
 
-- The contention counter adds one in each cycle in which the core had an
-  eligible demand entry and another core's lookup was granted, and one for each
-  prefetch of the core that was dropped.
+- The contention counter adds one in each cycle in which the core's demand
+  requester was eligible (with a queue entry or a retried lookup) and another
+  core's lookup was granted, and one for each prefetch of the core that was
+  dropped.
 - The accuracy counter adds one for each ``RD`` hit of the core on a way whose
   prefetched bit was set.
 
@@ -541,7 +564,7 @@ when a clean or dirty way holds its tag.
        its prefetched bit is set for ``PF`` only. A dirty victim is evicted and
        written back.
    * - retry
-     - No change, and the entry stays in its queue.
+     - No change, and the lookup keeps its in-flight table entry.
 
 The victim is the first invalid way. If there is none, every way that is not
 pending is aged by adding 3 minus the largest RRIP value among them, the aged
@@ -552,10 +575,10 @@ A lookup is retried in the following cases, and becomes eligible again as
 stated.
 
 - The tag matches a pending way, or every way of the set is pending on a miss.
-  The entry becomes eligible once an install to its bank and set has completed
+  The lookup becomes eligible once an install to its bank and set has completed
   after its grant, including an install that completes while the lookup is in
   flight.
-- A miss, or any ``WR``, found no free fill-queue entry of its core. The entry
+- A miss, or any ``WR``, found no free fill-queue entry of its core. The lookup
   is eligible whenever an entry of its core is free.
 
 A lookup holds a fill-queue entry of its core when one is free at its grant.
@@ -659,8 +682,9 @@ line's memory data if there was none.
    * - meeting
      - outcome
    * - two lookups of one line, one queue
-     - The younger waits until the older has its result, and while the older
-       is retried.
+     - The younger stays in the queue while the older is in the queue or
+       holds a table entry, in flight or retried. It can be granted once the
+       older has a result that is not a retry.
    * - two lookups of one line, different queues
      - Grant order. The first miss or ``WR`` hit makes the line pending, and
        the other retries until the install completes, then hits.
@@ -706,6 +730,14 @@ line's memory data if there was none.
    * - fill queue
      - ``QUEUE_DEPTH`` entries a core. A miss or ``WR`` without a free entry
        retries, and a ``RD`` or ``PF`` hit proceeds.
+   * - in-flight table
+     - While no entry is free, or a requester holds its share, the queue
+       entries concerned wait, and retried lookups, evicts and installs go
+       on, as section Arbitration says.
+   * - retried lookup and its queue's entries
+     - The retried lookup is the requester's candidate when it is eligible.
+       Queue entries to other lines may be granted while it waits, and an
+       entry to its line waits for it.
    * - write buffer
      - Four lines, taken at a ``WR`` header and freed when the install has
        read the data. A ``WR`` header that finds no free line stalls
@@ -814,8 +846,9 @@ at which the bank captures it.
      - in
      - 7
      - E3
-     - {0, class, core, entry} for a lookup, {1, 0, core, entry} for an evict
-       or install, returned on ``res_queue``
+     - {0, core, entry} for a lookup, with the lookup's 3-bit in-flight table
+       entry, and {1, 0, core, entry} for an evict or install, with its 2-bit
+       fill-queue entry. The bank returns it on ``res_queue``.
    * - ``lk_set``
      - in
      - 6

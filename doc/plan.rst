@@ -38,10 +38,16 @@ first synthesis) sets the entries of each queue and of each core's fill queue.
      - ``u_cfg``
      - configuration registers
    * - ``l3_queue``
-     - ``g_core[i].u_demand_queue``, ``g_core[i].u_prefetch_queue``
-     - ``QUEUE_DEPTH`` entries in age order, kept until the lookup result
+     - ``queue[r].u_queue``, demand queue of core i at r = i and prefetch
+       queue at r = 8 + i
+     - ``QUEUE_DEPTH`` entries in age order, kept until the grant
+   * - ``l3_inflight``
+     - ``u_inflight``
+     - in-flight table of 8 lookups, each held from its grant to a result
+       that is not a retry, and the same-line check of requests written to
+       the queues
    * - ``l3_fill_queue``
-     - ``g_core[i].u_fill_queue``
+     - ``fill[i].u_fill_queue``
      - ``QUEUE_DEPTH`` entries that follow a miss from its result to its
        install and writeback
    * - ``l3_write_buffer``
@@ -124,8 +130,8 @@ request. A ``RD`` hit without contention runs as follows.
      - queue entry
      - decode, queue select
    * - E2
-     - bank request register
-     - arbitration and reservation, grant
+     - bank request register, in-flight table entry
+     - arbitration and reservation, grant, queue entry freed
    * - E3
      - bank input register
      - spine to bank pins (0.80 ns budget)
@@ -476,6 +482,12 @@ Derived sizes and margins
    * - response credit loop
      - 10 beats
      - below
+   * - in-flight table
+     - 8 entries, 3 for one requester
+     - below
+   * - one core's ``RD`` hits over four banks
+     - one line every two cycles at ``QUEUE_DEPTH`` 1 or more
+     - below
    * - bank pin-to-flop time
      - 412 ps
      - section Timing budgets
@@ -490,6 +502,28 @@ the grant at E11 and beat 1's the grant at E12. With a ``RD`` grant every other
 cycle, a grant finds the credits of its own line and of the four lines granted
 in the 8 cycles before it still held, 5 x 2 = 10 beats. A FIFO of 10 beats
 therefore sustains one beat a cycle with no beat to spare.
+
+A queue entry is written at E1 and freed at its grant. The grant never reaches
+the request port in the same cycle, so the entry takes a new request from the
+next edge on, and a request that is granted at once holds its entry for two
+cycles. The read-return path grants a ``RD`` every other cycle at most, so one
+entry a queue keeps one core's ``RD`` hits at one line every two cycles, and
+``QUEUE_DEPTH`` 2 leaves one entry for a request that waits on a busy bank.
+An entry kept until the result at E6 would be held from E1 to E7, six cycles,
+and two entries would carry two lines every six cycles (171 bits a cycle).
+
+The in-flight table holds a lookup from its grant at E2 to its result at E6,
+and the grant at E7 can take the entry again. At one lookup grant a cycle, the
+lookups granted at five consecutive edges hold five entries. Three more hold
+retried lookups, so up to three retried lookups leave the table its full grant
+rate, and 8 entries give a 3-bit index. That index fills the entry field of
+``lk_queue`` ({0, core, entry} for a lookup) and the owner field of a
+fill-queue entry. One requester's ``RD`` hits at one every other cycle hold
+three entries (granted at E2, E4 and E6 of the first), which sets the share of
+a requester at 3. The share keeps the retried misses of one requester, which
+wait for a memory round trip, from taking every entry and holding the lookups
+of every other core. Two requesters that alternate ``RD`` and ``PF`` hits at
+one request a cycle hold at most six entries.
 
 Verification
 ------------

@@ -4,7 +4,7 @@ SLICE_FLOW := flow/l3_slice
 SLICE_RTL ?= rtl/l3_pkg.sv rtl/l3_clock_gate.sv rtl/l3_reset.sv rtl/l3_ring.sv rtl/l3_req_in.sv \
   rtl/l3_write_buffer.sv rtl/l3_cfg.sv rtl/l3_counters.sv rtl/l3_queue.sv rtl/l3_fill_queue.sv \
   rtl/l3_miss_out.sv rtl/l3_fill_in.sv rtl/l3_arbiter.sv rtl/l3_ecc_encode.sv rtl/l3_rsp_out.sv \
-  rtl/l3_wb_out.sv rtl/l3_slice.sv
+  rtl/l3_wb_out.sv rtl/l3_inflight.sv rtl/l3_slice.sv
 SLICE_SDC_FILES := constraints/l3_slice.sdc constraints/l3_slice.func.sdc constraints/l3_slice.shift.sdc
 
 # bank abstract

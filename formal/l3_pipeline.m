@@ -3,6 +3,8 @@ const
   WAYS: 2;
   LINES: 3;
   QUEUE_DEPTH: 1;
+  TABLE_ENTRIES: 2;
+  TABLE_SHARE: 2;
   ORDER_DEPTH: 2 * CORES * QUEUE_DEPTH;
   WRITEBACK_LINES: 2;
   DEMAND_INSERT: 2;
@@ -15,6 +17,7 @@ type
   line_t: scalarset(LINES);
   rrip_t: 0..3;
   entry_t: 0..QUEUE_DEPTH-1;
+  table_t: 0..TABLE_ENTRIES-1;
   class_t: 0..1;
   order_count_t: 0..ORDER_DEPTH;
   stage_t: 2..5;
@@ -35,6 +38,14 @@ type
 
   queue_record: record
     valid: boolean;
+    kind: kind_t;
+    line: line_t;
+  end;
+
+  table_record: record
+    valid: boolean;
+    core: core_t;
+    class: class_t;
     kind: kind_t;
     line: line_t;
     wait: wait_t;
@@ -66,8 +77,7 @@ type
     valid: boolean;
     operation: operation_t;
     core: core_t;
-    class: class_t;
-    entry: entry_t;
+    entry: table_t;
     kind: kind_t;
     line: line_t;
     alloc: boolean;
@@ -110,6 +120,7 @@ type
 var
   ways: array [way_t] of way_record;
   queues: array [core_t] of array [class_t] of array [entry_t] of queue_record;
+  lookups: array [table_t] of table_record;
   fills: array [core_t] of array [entry_t] of fill_record;
   pipe: array [stage_t] of operation_record;
   order: array [0..ORDER_DEPTH-1] of pointer_record;
@@ -167,19 +178,73 @@ begin
   return false;
 end;
 
+-- an older lookup of the queue to the same line, in flight or retried
+function table_same_line(c: core_t; q: class_t; l: line_t): boolean;
+begin
+  for t: table_t do
+    if lookups[t].valid & lookups[t].core = c & lookups[t].class = q & lookups[t].line = l then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function table_free(): boolean;
+begin
+  for t: table_t do
+    if !lookups[t].valid then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function first_free_table(): table_t;
+begin
+  for t: table_t do
+    if !lookups[t].valid then
+      return t;
+    end;
+  end;
+  error "no free table entry";
+  return 0;
+end;
+
+function table_held(c: core_t; q: class_t): 0..TABLE_ENTRIES;
+var n: 0..TABLE_ENTRIES;
+begin
+  n := 0;
+  for t: table_t do
+    if lookups[t].valid & lookups[t].core = c & lookups[t].class = q then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- A queue entry needs a free table entry within its requester's share.
 function lookup_eligible(c: core_t; q: class_t; s: entry_t): boolean;
 begin
   if !queues[c][q][s].valid then
     return false;
   end;
-  if older_same_line(c, q, s) then
+  if older_same_line(c, q, s) | table_same_line(c, q, queues[c][q][s].line) then
     return false;
   end;
-  switch queues[c][q][s].wait
+  return table_free() & table_held(c, q) < TABLE_SHARE;
+end;
+
+-- A retried lookup is granted again from its own table entry.
+function retry_eligible(t: table_t): boolean;
+begin
+  if !lookups[t].valid then
+    return false;
+  end;
+  switch lookups[t].wait
   case READY:
     return true;
   case RETRY_ALLOC:
-    return free_fill(c);
+    return free_fill(lookups[t].core);
   else
     return false;
   end;
@@ -233,6 +298,11 @@ begin
           return true;
         end;
       end;
+    end;
+  end;
+  for t: table_t do
+    if retry_eligible(t) then
+      return true;
     end;
   end;
   return false;
@@ -475,31 +545,31 @@ end;
 
 procedure wake_on_install();
 begin
-  for c: core_t do
-    for q: class_t do
-      for s: entry_t do
-        if queues[c][q][s].valid then
-          if queues[c][q][s].wait = RETRY_PENDING then
-            queues[c][q][s].wait := READY;
-          elsif queues[c][q][s].wait = IN_FLIGHT then
-            queues[c][q][s].install_seen := true;
-          end;
-        end;
+  for t: table_t do
+    if lookups[t].valid then
+      if lookups[t].wait = RETRY_PENDING then
+        lookups[t].wait := READY;
+      elsif lookups[t].wait = IN_FLIGHT then
+        lookups[t].install_seen := true;
       end;
     end;
   end;
 end;
 
+procedure free_table(t: table_t);
+begin
+  undefine lookups[t];
+  lookups[t].valid := false;
+end;
+
 procedure lookup_result(op: operation_record);
 var c: core_t;
-var q: class_t;
-var s: entry_t;
+var t: table_t;
 var e: entry_t;
 begin
   c := op.core;
-  q := op.class;
-  s := op.entry;
-  assert queues[c][q][s].valid & queues[c][q][s].wait = IN_FLIGHT "result for an idle queue entry";
+  t := op.entry;
+  assert lookups[t].valid & lookups[t].wait = IN_FLIGHT & lookups[t].core = c "result for an idle table entry";
   if op.alloc then
     e := op.fill_entry;
     assert fills[c][e].busy & fills[c][e].reserved "result for an idle fill-queue entry";
@@ -507,13 +577,13 @@ begin
 
   if op.retry then
     if !op.alloc then
-      queues[c][q][s].wait := RETRY_ALLOC;
-    elsif queues[c][q][s].install_seen then
-      queues[c][q][s].wait := READY;
+      lookups[t].wait := RETRY_ALLOC;
+    elsif lookups[t].install_seen then
+      lookups[t].wait := READY;
     else
-      queues[c][q][s].wait := RETRY_PENDING;
+      lookups[t].wait := RETRY_PENDING;
     end;
-    queues[c][q][s].install_seen := false;
+    lookups[t].install_seen := false;
     if op.alloc then
       free_entry(c, e);
     end;
@@ -527,7 +597,7 @@ begin
     if op.alloc then
       free_entry(c, e);
     end;
-    remove_entry(c, q, s);
+    free_table(t);
     return;
   end;
 
@@ -550,7 +620,7 @@ begin
   if op.kind != WR then
     push_order(c, e);
   end;
-  remove_entry(c, q, s);
+  free_table(t);
 end;
 
 procedure operation_done(op: operation_record);
@@ -626,6 +696,9 @@ begin
     undefine outstanding[c];
     outstanding_count[c] := 0;
   end;
+  for t: table_t do
+    free_table(t);
+  end;
   for k: stage_t do
     undefine pipe[k];
     pipe[k].valid := false;
@@ -669,8 +742,6 @@ ruleset c: core_t; k: kind_t; l: line_t do
     queues[c][q][s].valid := true;
     queues[c][q][s].kind := k;
     queues[c][q][s].line := l;
-    queues[c][q][s].wait := READY;
-    queues[c][q][s].install_seen := false;
     if k != PF then
       outstanding[c][outstanding_count[c]].kind := k;
       outstanding[c][outstanding_count[c]].line := l;
@@ -744,30 +815,54 @@ ruleset c: core_t; e: entry_t do
   end;
 end;
 
+procedure grant_lookup(t: table_t);
+var op: operation_record;
+var c: core_t;
+begin
+  c := lookups[t].core;
+  undefine op;
+  op.valid := true;
+  op.operation := LOOKUP;
+  op.core := c;
+  op.entry := t;
+  op.kind := lookups[t].kind;
+  op.line := lookups[t].line;
+  op.alloc := free_fill(c);
+  if op.alloc then
+    op.fill_entry := first_free_fill(c);
+    fills[c][op.fill_entry].busy := true;
+    fills[c][op.fill_entry].reserved := true;
+  end;
+  lookups[t].wait := IN_FLIGHT;
+  lookups[t].install_seen := false;
+  advance();
+  pipe[2] := op;
+end;
+
+-- A queue entry leaves its queue at the grant and its lookup takes a table entry.
 ruleset c: core_t; q: class_t; s: entry_t do
-  rule "clock, grant lookup"
+  rule "clock, grant lookup from a queue"
     !pipe[2].valid & !evict_eligible() & !install_waiting() & lookup_eligible(c, q, s)
   ==>
-  var op: operation_record;
+  var t: table_t;
   begin
-    undefine op;
-    op.valid := true;
-    op.operation := LOOKUP;
-    op.core := c;
-    op.class := q;
-    op.entry := s;
-    op.kind := queues[c][q][s].kind;
-    op.line := queues[c][q][s].line;
-    op.alloc := free_fill(c);
-    if op.alloc then
-      op.fill_entry := first_free_fill(c);
-      fills[c][op.fill_entry].busy := true;
-      fills[c][op.fill_entry].reserved := true;
-    end;
-    queues[c][q][s].wait := IN_FLIGHT;
-    queues[c][q][s].install_seen := false;
-    advance();
-    pipe[2] := op;
+    t := first_free_table();
+    lookups[t].valid := true;
+    lookups[t].core := c;
+    lookups[t].class := q;
+    lookups[t].kind := queues[c][q][s].kind;
+    lookups[t].line := queues[c][q][s].line;
+    remove_entry(c, q, s);
+    grant_lookup(t);
+  end;
+end;
+
+ruleset t: table_t do
+  rule "clock, grant retried lookup"
+    !pipe[2].valid & !evict_eligible() & !install_waiting() & retry_eligible(t)
+  ==>
+  begin
+    grant_lookup(t);
   end;
 end;
 
@@ -901,4 +996,5 @@ liveness "every request answered"
   forall c: core_t do
     outstanding_count[c] = 0
     & forall q: class_t do !queues[c][q][0].valid end
-  end;
+  end
+  & forall t: table_t do !lookups[t].valid end;

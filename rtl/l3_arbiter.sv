@@ -5,19 +5,30 @@ module l3_arbiter
   input  logic rst_n,
 
   input  logic [2*CORES-1:0] offer_valid,
-  input  logic [2*CORES-1:0][ENTRY_WIDTH-1:0] offer_entry,
   input  logic [2*CORES-1:0][1:0] offer_kind,
   input  logic [2*CORES-1:0][BANK_WIDTH-1:0] offer_bank,
   input  logic [2*CORES-1:0][SET_WIDTH-1:0] offer_set,
   input  logic [2*CORES-1:0][TAG_WIDTH-1:0] offer_tag,
   input  logic [2*CORES-1:0][TXN_TAG_WIDTH-1:0] offer_txn_tag,
   input  logic [2*CORES-1:0] offer_rsvd,
+  input  logic [INFLIGHT_ENTRIES-1:0] table_offer,
+  input  logic [INFLIGHT_ENTRIES-1:0][REQUESTER_WIDTH-1:0] table_requester,
+  input  logic [INFLIGHT_ENTRIES-1:0][1:0] table_kind,
+  input  logic [INFLIGHT_ENTRIES-1:0][BANK_WIDTH-1:0] table_bank,
+  input  logic [INFLIGHT_ENTRIES-1:0][SET_WIDTH-1:0] table_set,
+  input  logic [INFLIGHT_ENTRIES-1:0][TAG_WIDTH-1:0] table_tag,
+  input  logic [INFLIGHT_ENTRIES-1:0][TXN_TAG_WIDTH-1:0] table_txn_tag,
+  input  logic [INFLIGHT_ENTRIES-1:0] table_rsvd,
+  input  logic [INFLIGHT_WIDTH-1:0] table_free_index,
   input  logic [CORES-1:0] fill_free,
   input  logic [CORES-1:0][3:0] demand_weight,
   input  logic [CORES-1:0][3:0] prefetch_weight,
   output logic [BANKS-1:0] bank_free,
   output logic read_return_free,
   output logic [2*CORES-1:0] grant_requester,
+  output logic [2*CORES-1:0] grant_queue_entry,
+  output logic [INFLIGHT_ENTRIES-1:0] grant_table_entry,
+  output logic [TXN_TAG_WIDTH-1:0] grant_txn_tag,
   output logic [CORES-1:0] contention,
 
   input  logic [CORES*4-1:0] write_waiting,
@@ -99,6 +110,16 @@ module l3_arbiter
   logic [REQUESTERS-1:0] last_winner;
   logic [REQUESTERS-1:0] requester_alloc;
   logic use_credit;
+
+  // retried lookups in the in-flight table, offered for their requesters
+  logic [INFLIGHT_ENTRIES-1:0][REQUESTERS-1:0] table_owner;
+  logic [REQUESTERS-1:0] retry_valid;
+  logic [REQUESTERS-1:0] lookup_request;
+  logic [REQUESTERS-1:0] queue_win;
+  logic [INFLIGHT_ENTRIES-1:0] table_win;
+  logic [INFLIGHT_WIDTH-1:0] table_win_index;
+  logic [INFLIGHT_WIDTH-1:0] lookup_entry;
+  logic [TXN_TAG_WIDTH-1:0] lookup_txn_tag;
 
   // install order and candidate
   logic [INSTALL_DEPTH-1:0][FILL_ID_WIDTH-1:0] install_order;
@@ -200,14 +221,31 @@ module l3_arbiter
                        && !bus_recent
                        && response_ok;
 
-  assign lookup_grant = !evict_grant & !install_grant & (|offer_valid);
+  // A requester offers its retried lookup, if it has one on offer, before its
+  // queue entry.
+  always_comb begin
+    for (int t = 0; t < INFLIGHT_ENTRIES; t++) begin
+      for (int r = 0; r < REQUESTERS; r++) begin
+        table_owner[t][r] = table_requester[t] == REQUESTER_WIDTH'(r);
+      end
+    end
+    for (int r = 0; r < REQUESTERS; r++) begin
+      retry_valid[r] = 1'b0;
+      for (int t = 0; t < INFLIGHT_ENTRIES; t++) begin
+        retry_valid[r] = retry_valid[r] | (table_offer[t] & table_owner[t][r]);
+      end
+    end
+  end
+
+  assign lookup_request = offer_valid | retry_valid;
+  assign lookup_grant = !evict_grant & !install_grant & (|lookup_request);
 
   // requester weights
   always_comb begin
     for (int r = 0; r < REQUESTERS; r++) begin
       weight[r] = (r < CORES) ? demand_weight[r % CORES] : prefetch_weight[r % CORES];
-      with_credit[r] = offer_valid[r] & credit_left[r];
-      with_weight[r] = offer_valid[r] & (weight[r] != '0);
+      with_credit[r] = lookup_request[r] & credit_left[r];
+      with_weight[r] = lookup_request[r] & (weight[r] != '0);
       requester_alloc[r] = fill_free[r % CORES];
     end
   end
@@ -216,7 +254,7 @@ module l3_arbiter
   assign use_credit = |with_credit;
   assign pick_credit = rotate_pick(with_credit, after_last);
   assign pick_weight = rotate_pick(with_weight, after_last);
-  assign pick_any = rotate_pick(offer_valid, after_last);
+  assign pick_any = rotate_pick(lookup_request, after_last);
 
   always_comb begin
     if (use_credit) begin
@@ -231,6 +269,21 @@ module l3_arbiter
   end
 
   assign grant_requester = lookup_grant ? winner : '0;
+
+  // the winner's retried lookup, or else its queue entry
+  assign queue_win = winner & ~retry_valid;
+
+  always_comb begin
+    table_win_index = '0;
+    for (int t = 0; t < INFLIGHT_ENTRIES; t++) begin
+      table_win[t] = table_offer[t] & (|(winner & table_owner[t]));
+      table_win_index = table_win_index | (INFLIGHT_WIDTH'(t) & {INFLIGHT_WIDTH{table_win[t]}});
+    end
+  end
+
+  assign grant_queue_entry = lookup_grant ? queue_win : '0;
+  assign grant_table_entry = lookup_grant ? table_win : '0;
+  assign lookup_entry = (|table_win) ? table_win_index : table_free_index;
 
   // The mask of requesters after the last winner is decoded from the winner
   // flops at the start of the cycle, in parallel with the queues' offers.
@@ -268,11 +321,19 @@ module l3_arbiter
   always_comb begin
     winner_core = '0;
     winner_read = 1'b0;
+    lookup_txn_tag = '0;
     for (int r = 0; r < REQUESTERS; r++) begin
       winner_core = winner_core | (CORE_WIDTH'(r % CORES) & {CORE_WIDTH{winner[r]}});
-      winner_read = winner_read | (winner[r] & (offer_kind[r] == OP_RD));
+      winner_read = winner_read | (queue_win[r] & (offer_kind[r] == OP_RD));
+      lookup_txn_tag = lookup_txn_tag | (offer_txn_tag[r] & {TXN_TAG_WIDTH{queue_win[r]}});
+    end
+    for (int t = 0; t < INFLIGHT_ENTRIES; t++) begin
+      winner_read = winner_read | (table_win[t] & (table_kind[t] == OP_RD));
+      lookup_txn_tag = lookup_txn_tag | (table_txn_tag[t] & {TXN_TAG_WIDTH{table_win[t]}});
     end
   end
+
+  assign grant_txn_tag = lookup_txn_tag;
 
   assign grant_alloc = |(winner & requester_alloc);
 
@@ -283,7 +344,7 @@ module l3_arbiter
         contention[c] <= 1'b0;
       end
       else begin
-        contention[c] <= offer_valid[c] & lookup_grant & (winner_core != CORE_WIDTH'(c));
+        contention[c] <= lookup_request[c] & lookup_grant & (winner_core != CORE_WIDTH'(c));
       end
     end
   end
@@ -316,27 +377,26 @@ module l3_arbiter
       grant_install_state = candidate_kind == OP_WR;
     end
     else begin
+      grant_queue = {1'b0, winner_core, lookup_entry};
       for (int r = 0; r < REQUESTERS; r++) begin
-        grant_kind = grant_kind | (offer_kind[r] & {2{winner[r]}});
-        grant_bank = grant_bank | (offer_bank[r] & {BANK_WIDTH{winner[r]}});
-        grant_queue = grant_queue | ({1'b0, 1'(r / CORES), CORE_WIDTH'(r % CORES), offer_entry[r]} & {QUEUE_ID_WIDTH{winner[r]}});
-        grant_set = grant_set | (offer_set[r] & {SET_WIDTH{winner[r]}});
-        grant_tag = grant_tag | (offer_tag[r] & {TAG_WIDTH{winner[r]}});
-        grant_rsvd = grant_rsvd | (offer_rsvd[r] & winner[r]);
+        grant_kind = grant_kind | (offer_kind[r] & {2{queue_win[r]}});
+        grant_bank = grant_bank | (offer_bank[r] & {BANK_WIDTH{queue_win[r]}});
+        grant_set = grant_set | (offer_set[r] & {SET_WIDTH{queue_win[r]}});
+        grant_tag = grant_tag | (offer_tag[r] & {TAG_WIDTH{queue_win[r]}});
+        grant_rsvd = grant_rsvd | (offer_rsvd[r] & queue_win[r]);
+      end
+      for (int t = 0; t < INFLIGHT_ENTRIES; t++) begin
+        grant_kind = grant_kind | (table_kind[t] & {2{table_win[t]}});
+        grant_bank = grant_bank | (table_bank[t] & {BANK_WIDTH{table_win[t]}});
+        grant_set = grant_set | (table_set[t] & {SET_WIDTH{table_win[t]}});
+        grant_tag = grant_tag | (table_tag[t] & {TAG_WIDTH{table_win[t]}});
+        grant_rsvd = grant_rsvd | (table_rsvd[t] & table_win[t]);
       end
     end
   end
 
   // read-return path
-  always_comb begin
-    return_tag = '0;
-    for (int r = 0; r < REQUESTERS; r++) begin
-      return_tag = return_tag | (offer_txn_tag[r] & {TXN_TAG_WIDTH{winner[r]}});
-    end
-    if (evict_grant) begin
-      return_tag = TXN_TAG_WIDTH'(victim_id[ENTRY_WIDTH-1:0]);
-    end
-  end
+  assign return_tag = evict_grant ? TXN_TAG_WIDTH'(victim_id[ENTRY_WIDTH-1:0]) : lookup_txn_tag;
 
   assign return_grant = evict_grant | (lookup_grant & winner_read);
   assign return_writeback = evict_grant;

@@ -19,10 +19,17 @@ package l3_pkg;
   localparam int RING_WIDTH = 304;
   localparam int QUEUE_ID_WIDTH = 7;
   localparam int ENTRY_WIDTH = 2;
+  localparam int REQUESTER_WIDTH = CORE_WIDTH + 1;
   localparam int FILL_ID_WIDTH = CORE_WIDTH + ENTRY_WIDTH;
   localparam int RRIP_WIDTH = 2;
   localparam int CFG_INDEX_WIDTH = 8;
   localparam int CFG_VALUE_WIDTH = 32;
+
+  // The in-flight table holds the five lookups granted at consecutive edges
+  // before their results, and three retried lookups.
+  localparam int INFLIGHT_ENTRIES = 8;
+  localparam int INFLIGHT_WIDTH = 3;
+  localparam int INFLIGHT_PER_REQUESTER = 3;
 
   // scan chains, about 500 flops each
   localparam int BANK_SCAN_CHAINS = 6;

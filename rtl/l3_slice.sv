@@ -218,12 +218,13 @@ module l3_slice
   logic [TAG_WIDTH-1:0] result_victim_tag;
   logic result_useful;
   logic result_lookup;
-  logic result_class;
   logic [CORE_WIDTH-1:0] result_core;
+  logic [INFLIGHT_WIDTH-1:0] result_entry;
 
+  // a lookup carries {0, core, table entry} through the bank
   assign result_lookup = result_valid & !result_queue[QUEUE_ID_WIDTH-1];
-  assign result_class = result_queue[ENTRY_WIDTH + CORE_WIDTH];
-  assign result_core = result_queue[ENTRY_WIDTH +: CORE_WIDTH];
+  assign result_core = result_queue[INFLIGHT_WIDTH +: CORE_WIDTH];
+  assign result_entry = result_queue[INFLIGHT_WIDTH-1:0];
 
   // install seen by retried lookups, one cycle after its grant
   logic installed_valid;
@@ -235,21 +236,42 @@ module l3_slice
   logic read_return_free;
   logic [CORES-1:0] fill_free;
   logic [REQUESTERS-1:0] offer_valid;
-  logic [REQUESTERS-1:0][ENTRY_WIDTH-1:0] offer_entry;
   logic [REQUESTERS-1:0][1:0] offer_kind;
   logic [REQUESTERS-1:0][BANK_WIDTH-1:0] offer_bank;
   logic [REQUESTERS-1:0][SET_WIDTH-1:0] offer_set;
   logic [REQUESTERS-1:0][TAG_WIDTH-1:0] offer_tag;
   logic [REQUESTERS-1:0][TXN_TAG_WIDTH-1:0] offer_txn_tag;
   logic [REQUESTERS-1:0] offer_rsvd;
+  logic [REQUESTERS-1:0][1:0] offer_buffer_line;
   logic [REQUESTERS-1:0] grant_requester;
+  logic [REQUESTERS-1:0] grant_queue_entry;
   logic [REQUESTERS-1:0] queue_full;
-  logic [REQUESTERS-1:0][1:0] lookup_kind;
-  logic [REQUESTERS-1:0][BANK_WIDTH-1:0] lookup_bank;
-  logic [REQUESTERS-1:0][SET_WIDTH-1:0] lookup_set;
-  logic [REQUESTERS-1:0][TAG_WIDTH-1:0] lookup_tag;
-  logic [REQUESTERS-1:0][TXN_TAG_WIDTH-1:0] lookup_txn_tag;
-  logic [REQUESTERS-1:0][1:0] lookup_buffer_line;
+
+  // in-flight table
+  logic [INFLIGHT_ENTRIES-1:0] table_free_entry;
+  logic [INFLIGHT_WIDTH-1:0] table_free_index;
+  logic [REQUESTERS-1:0] table_room;
+  logic [INFLIGHT_ENTRIES-1:0] table_write_match;
+  logic [INFLIGHT_ENTRIES-1:0] table_done;
+  logic [INFLIGHT_ENTRIES-1:0] table_offer;
+  logic [INFLIGHT_ENTRIES-1:0][REQUESTER_WIDTH-1:0] table_requester;
+  logic [INFLIGHT_ENTRIES-1:0][1:0] table_kind;
+  logic [INFLIGHT_ENTRIES-1:0][BANK_WIDTH-1:0] table_bank;
+  logic [INFLIGHT_ENTRIES-1:0][SET_WIDTH-1:0] table_set;
+  logic [INFLIGHT_ENTRIES-1:0][TAG_WIDTH-1:0] table_tag;
+  logic [INFLIGHT_ENTRIES-1:0][TXN_TAG_WIDTH-1:0] table_txn_tag;
+  logic [INFLIGHT_ENTRIES-1:0] table_rsvd;
+  logic [INFLIGHT_ENTRIES-1:0] grant_table_entry;
+  logic [TXN_TAG_WIDTH-1:0] grant_txn_tag;
+  logic table_allocate;
+  logic [REQUESTER_WIDTH-1:0] allocate_requester;
+  logic [1:0] allocate_buffer_line;
+  logic [1:0] lookup_kind;
+  logic [BANK_WIDTH-1:0] lookup_bank;
+  logic [SET_WIDTH-1:0] lookup_set;
+  logic [TAG_WIDTH-1:0] lookup_tag;
+  logic [TXN_TAG_WIDTH-1:0] lookup_txn_tag;
+  logic [1:0] lookup_buffer_line;
 
   for (genvar r = 0; r < REQUESTERS; r++) begin : queue
     logic occupied;
@@ -273,33 +295,23 @@ module l3_slice
       .write_txn_tag(queue_txn_tag),
       .write_rsvd(queue_rsvd),
       .write_buffer_line(queue_buffer_line),
+      .write_table_match(table_write_match),
       .full(queue_full[r]),
       .occupied(occupied),
       .bank_free(bank_free),
       .read_return_free(read_return_free),
-      .fill_free(fill_free[r % CORES]),
+      .table_room(table_room[r]),
       .offer_valid(offer_valid[r]),
-      .offer_entry(offer_entry[r]),
       .offer_kind(offer_kind[r]),
       .offer_bank(offer_bank[r]),
       .offer_set(offer_set[r]),
       .offer_tag(offer_tag[r]),
       .offer_txn_tag(offer_txn_tag[r]),
       .offer_rsvd(offer_rsvd[r]),
-      .grant(grant_requester[r]),
-      .grant_alloc(fill_free[r % CORES]),
-      .install_valid(installed_valid),
-      .install_bank(installed_bank),
-      .install_set(installed_set),
-      .result_valid(result_lookup && result_class == 1'(r / CORES) && result_core == CORE_WIDTH'(r % CORES)),
-      .result_entry(result_queue[ENTRY_WIDTH-1:0]),
-      .result_retry(result_retry),
-      .result_kind(lookup_kind[r]),
-      .result_bank(lookup_bank[r]),
-      .result_set(lookup_set[r]),
-      .result_tag(lookup_tag[r]),
-      .result_txn_tag(lookup_txn_tag[r]),
-      .result_buffer_line(lookup_buffer_line[r])
+      .offer_buffer_line(offer_buffer_line[r]),
+      .grant(grant_queue_entry[r]),
+      .grant_table_entry(table_free_entry),
+      .table_done(table_done)
     );
   end
 
@@ -308,11 +320,9 @@ module l3_slice
 
   // credits that a read lookup did not use come back with its result
   logic response_refund;
-  logic [CORE_WIDTH:0] result_requester;
 
-  assign result_requester = {result_class, result_core};
   assign response_refund = result_lookup
-                         && lookup_kind[result_requester] == OP_RD
+                         && lookup_kind == OP_RD
                          && (result_retry || !result_hit);
 
   always_comb begin
@@ -360,10 +370,6 @@ module l3_slice
     logic [QUEUE_DEPTH-1:0][TAG_WIDTH-1:0] core_victim_tag;
     logic [QUEUE_DEPTH-1:0][TXN_TAG_WIDTH-1:0] core_txn_tag;
     logic [QUEUE_DEPTH-1:0][1:0] core_buffer_line;
-    logic [CORE_WIDTH:0] source;
-
-    // the result's entry comes from the demand or prefetch queue of the core
-    assign source = {result_class, CORE_WIDTH'(c)};
 
     l3_fill_queue #(
       .QUEUE_DEPTH(QUEUE_DEPTH),
@@ -377,18 +383,18 @@ module l3_slice
       .reserve_owner(reserve_owner[c]),
       .result_valid(result_lookup),
       .result_core(result_core),
-      .result_owner({result_class, result_queue[ENTRY_WIDTH-1:0]}),
+      .result_owner(result_entry),
       .result_hit(result_hit),
       .result_retry(result_retry),
       .result_way(result_way),
       .result_victim_dirty(result_victim_dirty),
       .result_victim_tag(result_victim_tag),
-      .result_kind(lookup_kind[source]),
-      .result_bank(lookup_bank[source]),
-      .result_set(lookup_set[source]),
-      .result_tag(lookup_tag[source]),
-      .result_txn_tag(lookup_txn_tag[source]),
-      .result_buffer_line(lookup_buffer_line[source]),
+      .result_kind(lookup_kind),
+      .result_bank(lookup_bank),
+      .result_set(lookup_set),
+      .result_tag(lookup_tag),
+      .result_txn_tag(lookup_txn_tag),
+      .result_buffer_line(lookup_buffer_line),
       .push_writeback(push_writeback[c]),
       .push_fetch(push_fetch[c]),
       .push_entry(push_entry[c]),
@@ -533,19 +539,30 @@ module l3_slice
     .clk(clk),
     .rst_n(spine_rst_n),
     .offer_valid(offer_valid),
-    .offer_entry(offer_entry),
     .offer_kind(offer_kind),
     .offer_bank(offer_bank),
     .offer_set(offer_set),
     .offer_tag(offer_tag),
     .offer_txn_tag(offer_txn_tag),
     .offer_rsvd(offer_rsvd),
+    .table_offer(table_offer),
+    .table_requester(table_requester),
+    .table_kind(table_kind),
+    .table_bank(table_bank),
+    .table_set(table_set),
+    .table_tag(table_tag),
+    .table_txn_tag(table_txn_tag),
+    .table_rsvd(table_rsvd),
+    .table_free_index(table_free_index),
     .fill_free(fill_free),
     .demand_weight(effective_demand_weight),
     .prefetch_weight(effective_prefetch_weight),
     .bank_free(bank_free),
     .read_return_free(read_return_free),
     .grant_requester(grant_requester),
+    .grant_queue_entry(grant_queue_entry),
+    .grant_table_entry(grant_table_entry),
+    .grant_txn_tag(grant_txn_tag),
     .contention(contention),
     .write_waiting(write_waiting),
     .evict_done(evict_done),
@@ -591,13 +608,77 @@ module l3_slice
     .return_tag(return_tag)
   );
 
-  // A granted lookup holds a fill-queue entry of its core when one is free.
+  // A granted lookup holds a fill-queue entry of its core when one is free. The
+  // owner is the lookup's table entry, which its result names.
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
       reserve[c] = (grant_requester[c] | grant_requester[CORES + c]) & fill_free[c];
-      reserve_owner[c] = grant_requester[CORES + c] ? {1'b1, offer_entry[CORES + c]} : {1'b0, offer_entry[c]};
+      reserve_owner[c] = grant_queue[INFLIGHT_WIDTH-1:0];
     end
   end
+
+  // A lookup granted from a queue takes the table entry on offer. Only demand
+  // queues hold writes, so only they give a write-buffer line.
+  always_comb begin
+    table_allocate = |grant_queue_entry;
+    allocate_requester = '0;
+    allocate_buffer_line = '0;
+    for (int r = 0; r < REQUESTERS; r++) begin
+      allocate_requester = allocate_requester | (REQUESTER_WIDTH'(r) & {REQUESTER_WIDTH{grant_queue_entry[r]}});
+    end
+    for (int r = 0; r < CORES; r++) begin
+      allocate_buffer_line = allocate_buffer_line | (offer_buffer_line[r] & {2{grant_queue_entry[r]}});
+    end
+  end
+
+  l3_inflight u_inflight (
+    .clk(clk),
+    .rst_n(spine_rst_n),
+    .scan_en(scan_en),
+    .allocate(table_allocate),
+    .allocate_requester(allocate_requester),
+    .allocate_kind(grant_kind),
+    .allocate_bank(grant_bank),
+    .allocate_set(grant_set),
+    .allocate_tag(grant_tag),
+    .allocate_txn_tag(grant_txn_tag),
+    .allocate_rsvd(grant_rsvd),
+    .allocate_buffer_line(allocate_buffer_line),
+    .grant_alloc(grant_lk_alloc),
+    .free_entry(table_free_entry),
+    .free_index(table_free_index),
+    .room(table_room),
+    .write_requester({queue_class, queue_core}),
+    .write_bank(queue_bank),
+    .write_set(queue_set),
+    .write_tag(queue_tag),
+    .write_match(table_write_match),
+    .done(table_done),
+    .bank_free(bank_free),
+    .read_return_free(read_return_free),
+    .fill_free(fill_free),
+    .offer(table_offer),
+    .offer_requester(table_requester),
+    .offer_kind(table_kind),
+    .offer_bank(table_bank),
+    .offer_set(table_set),
+    .offer_tag(table_tag),
+    .offer_txn_tag(table_txn_tag),
+    .offer_rsvd(table_rsvd),
+    .regrant(grant_table_entry),
+    .install_valid(installed_valid),
+    .install_bank(installed_bank),
+    .install_set(installed_set),
+    .result_valid(result_lookup),
+    .result_entry(result_entry),
+    .result_retry(result_retry),
+    .result_kind(lookup_kind),
+    .result_bank(lookup_bank),
+    .result_set(lookup_set),
+    .result_tag(lookup_tag),
+    .result_txn_tag(lookup_txn_tag),
+    .result_buffer_line(lookup_buffer_line)
+  );
 
   // bank request registers, loaded at E2
   logic [BANKS-1:0] lk_valid;
