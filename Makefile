@@ -37,6 +37,7 @@ include flow/l3_bank.mk
 -include flow/l3_slice.mk
 -include formal/model.mk
 -include checks/checks.mk
+-include tb/tb.mk
 -include flow/handoff.mk
 
 ci: ci-bank equiv-bank

@@ -55,8 +55,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=ring",
+      "+test=one_core",
+      "+test=latency_ring",
       "+test=miss_fill",
       "+test=writes",
       "+test=errors",
@@ -64,8 +64,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=prefetch_flood",
-      "+test=pending_set",
-      "+test=same_set"
+      "+test=pending_set_same_set",
+      "+test=fill_under_hits"
     ]
   },
   "spec": "doc/interface.rst",

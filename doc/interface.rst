@@ -612,6 +612,23 @@ alternates ``RD`` and ``PF`` hits to different banks at one request a cycle
 keeps ``req_ready`` high. The testbench reports ``FIGURE hit_bits_per_cycle``
 over the measured window of its sustained workload.
 
+A single core whose ``RD`` hits are spread over the four banks and offered at
+one request a cycle also receives 256 bits a cycle, which the testbench
+measures as for the workload and reports as ``FIGURE one_core_bits_per_cycle``.
+
+A stream of hits cannot hold back the install of a fill. Let F be the edge at
+which the fill port accepts the last beat of a line fetched for a ``RD`` miss.
+With ``rsp_ready`` high and no evict or older install ready, which would be
+granted first, the mesh samples beat 0 of that miss's response at F+12 at the
+latest, whatever lookups are offered, and ``fill_ready`` is high again by the
+same edge. The staged line can be granted from F+2, as a request accepted at E0
+can be granted at E2, and from then new ``RD`` lookups are held. ``RD`` lookups
+are granted at most every other cycle and free their response FIFO beats for the
+grants 9 and 10 edges after their own, so the install finds its two beats and
+its bank free by F+4 (a ``PF`` or ``WR`` lookup can take the bank once
+meanwhile), and its beat 0 follows within the 8 edges that the hit bound allows
+from a grant (E2 to E10).
+
 Ring segment
 ------------
 

@@ -529,12 +529,73 @@ Verification
 ------------
 
 The slice testbench is written from the Slice interface and checks against a
-transaction-level reference model. Its runs are ``workload`` (sustained hits
-over all banks and cores, throughput and power activity), ``latency``,
-``ring``, ``miss_fill``, ``writes``, ``errors``, ``config``,
-``backpressure``, ``reset``, ``prefetch_flood``, ``pending_set`` and
-``same_set``. It prints ``FIGURE hit_bits_per_cycle``, ``FIGURE
-hit_latency_cycles`` and ``FIGURE ring_latency_cycles``.
+transaction-level reference model. Every run checks each response, miss command
+and writeback beat against the model, keeps the handshake rules of every
+channel and stops on a watchdog. The sign-off takes at most twelve runs, so two
+runs hold two test procedures each, with a reset between ``pending_set`` and
+``same_set``.
+
+.. list-table:: Slice testbench runs
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - run
+     - what it checks
+     - figure
+   * - ``workload``
+     - sustained hits from every core over every bank, no idle response
+       cycle in the window, 256 bits a cycle, power activity
+     - ``hit_bits_per_cycle``
+   * - ``one_core``
+     - one core's hits over the four banks at one request a cycle, measured
+       over the same window as ``workload``
+     - ``one_core_bits_per_cycle``
+   * - ``latency_ring``
+     - uncontended hits in every bank within E10, then the ring segment's
+       delay of exactly two edges through a reset
+     - ``hit_latency_cycles``, ``ring_latency_cycles``
+   * - ``miss_fill``
+     - misses, fills, dirty writebacks, refetches, fills held back by
+       ``fill_ready``
+     -
+   * - ``writes``
+     - write misses and hits, acknowledges, dirty victims with the miss and
+       writeback ports stopped
+     -
+   * - ``errors``
+     - injected single and double errors, poisoned and corrected fills,
+       evicted error lines fetched again
+     -
+   * - ``config``
+     - insertion value, configuration packets among requests, demand
+       weights, reset weights and contention seen in the grant share
+     -
+   * - ``backpressure``
+     - random stalls on every channel and long stops of one channel
+     -
+   * - ``reset``
+     - reset alone, in traffic, from a random state, in each flit of a
+       write, and the first request after each
+     -
+   * - ``prefetch_flood``
+     - demand hits beside a prefetch flood, alternating ``RD`` and ``PF``
+       hits with ``req_ready`` high
+     -
+   * - ``pending_set_same_set``
+     - pending ways, retries and their wake-up, hits of a core with a full
+       fill queue, then back-to-back lookups to one set, writeback order,
+       same-line order and a replacement sweep
+     -
+   * - ``fill_under_hits``
+     - the fill of a ``RD`` miss of core 7 while the other seven cores stream
+       hits, in 16 phases over every bank, beat 0 and ``fill_ready`` within
+       F+12 of the Slice interface, section Latency and throughput
+     -
+
+``make check-depths`` builds the testbench again at ``QUEUE_DEPTH`` 1 and 3 and
+runs every run. A run that fails at one of these depths must be listed with its
+cause in ``tb/depth_misses``, and the check fails on any other failing run and
+on a listed run that passes.
 
 The bank testbench is written from the Slice interface, section Bank partition
 interface, and drives the bank's ports alone. It keeps a model of every way
@@ -579,8 +640,8 @@ depth 2 and 37,427 at depth 3. Depth 1 comes nearest the planned 20,000, but
 the throughput target is stated for depth 2. The testbench, built once with
 the default depth set to 1, measured 256 bits a cycle in its workload run, but
 its config, pending_set and same_set runs failed, pending_set by a hang with
-fills outstanding. Depth 1 is therefore not a working setting yet, and the
-design keeps ``QUEUE_DEPTH`` at 2.
+fills outstanding. The design keeps ``QUEUE_DEPTH`` at 2. The runs that still
+fail at depth 1 or 3 are listed in the testbench's list of open items.
 
 The RTL is frozen at commit ``cccc768``. From there on an RTL change needs a
 reason from a report, a review or a failing test, and the bank outline of
