@@ -48,7 +48,7 @@ ci: ci-bank equiv-bank
 # parasitics.
 signoff_steps := signoff-bank signoff-slice check-floorplan-bank check-floorplan-slice \
   check-scan-bank check-scan-slice check-xprop check-vt check-flat-timing check-ir-bank check-ir-slice \
-  check-power-sources check-cases
+  check-power-sources check-depths check-cases
 .PHONY: signoff
 signoff:
 	@failed=""; for step in $(signoff_steps); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
