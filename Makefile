@@ -34,6 +34,7 @@ endef
 
 include tools/tools.mk
 include flow/l3_bank.mk
+include eco/eco.mk
 -include flow/l3_slice.mk
 -include formal/model.mk
 -include checks/checks.mk

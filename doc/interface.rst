@@ -596,6 +596,46 @@ the acknowledge. The install of a ``PF`` sends nothing.
 Reads correct single-bit errors in the data they return but do not rewrite the
 stored word, so a later read of the same word reports corrected again.
 
+Late change of the promotion rule
+---------------------------------
+
+The bank that is delivered as an ECO on the signed-off bank database has a
+second rule for promoting a prefetched line. Each request selects its rule by
+the reserved bit of its header (bit 54). The spine forwards the bit with the
+lookup as ``lk_rsvd``, and the bank carries it to the E4 to E5 stage, where the
+replacement state of the set is updated. The bank reads the bit only with a
+lookup.
+
+With ``lk_rsvd`` at 1, a ``RD`` hit on a way whose prefetched bit is set moves
+that way's RRIP value to 1 instead of 0. The hit still clears the prefetched
+bit, counts as useful for the requesting core and sets
+``res_prefetch_useful``. A prefetched line therefore reaches RRIP 0 only at its
+second demand hit, whatever the bit of that second hit.
+
+.. list-table:: RD hits under the two rules
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - way hit
+     - ``lk_rsvd`` 0
+     - ``lk_rsvd`` 1
+   * - prefetched bit set
+     - RRIP to 0, bit cleared, useful
+     - RRIP to 1, bit cleared, useful
+   * - prefetched bit clear
+     - RRIP to 0
+     - RRIP to 0
+
+Every other outcome of section Cache behaviour (``PF`` and ``WR`` hits, misses
+and retries) is the same under both rules, and so is every lookup with
+``lk_rsvd`` at 0. The update completes in the one-cycle replacement update, so
+the next operation in the set sees it as section Bank partition interface
+states, and the victims of later misses in the set follow from the value it
+leaves.
+
+The frozen design, before the ECO, ignores the bit for promotion, and every
+``RD`` hit there moves the way to RRIP 0.
+
 Latency and throughput
 ----------------------
 

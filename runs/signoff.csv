@@ -11,6 +11,19 @@ l3_bank,setup_slack_ns,0.165526
 l3_bank,synth_cells,7774
 l3_bank,timed_endpoints,14522
 l3_bank,wire_length_um,305405
+l3_bank_eco,cell_area_um2,1946.87
+l3_bank_eco,core_area_um2,12835.1
+l3_bank_eco,die_area_um2,29561.2
+l3_bank_eco,eco_changed_cells,109
+l3_bank_eco,excepted_endpoints,0
+l3_bank_eco,exceptions,1
+l3_bank_eco,hold_slack_ns,0.008302
+l3_bank_eco,period_ns,1.25
+l3_bank_eco,power_mw,79.0668
+l3_bank_eco,setup_slack_ns,0.162904
+l3_bank_eco,synth_cells,7795
+l3_bank_eco,timed_endpoints,14522
+l3_bank_eco,wire_length_um,306037
 l3_slice,bench_hit_bits_per_cycle,256
 l3_slice,bench_hit_latency_cycles,9
 l3_slice,bench_ring_latency_cycles,2
