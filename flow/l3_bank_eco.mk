@@ -52,7 +52,7 @@ equiv-bank-eco: $(BANK_ECO_BUILD)/equivalence.stamp
 $(BANK_ECO_BUILD)/equivalence.stamp: $(BANK_ECO_BUILD)/6_final.stamp FORCE
 	$(call run_stage,equiv-bank-eco,$@,$(BANK_ECO_RTL) $(BANK_ECO_BUILD)/6_final.v,$(BANK_ECO_THREADS),$(BANK_ECO_BUILD)/equivalence/report.json,$(foreach THREADS,$(BANK_ECO_THREADS),$(call equivalence,l3_bank,$(BANK_ECO_RTL),$(BANK_ECO_BUILD)/6_final.v,$(BANK_ECO_BUILD)/equivalence,scan_out,scan_en)))
 
-bank-eco: gds-bank-eco views-bank-eco loop-bank-eco
+bank-eco: gds-bank-eco views-bank-eco loop-bank-eco picture-bank-eco
 
 # sign-off of the change
 signoff-bank-eco: bank-eco
@@ -67,3 +67,9 @@ $$(BANK_ECO_BUILD)/loop_$(1).stamp: $(3) FORCE
 endef
 $(eval $(call bank_eco_loop,before,$(BANK_ECO_START),$(BANK_BUILD)/6_final.stamp))
 $(eval $(call bank_eco_loop,after,$(BANK_ECO_BUILD)/6_final.odb,$(BANK_ECO_BUILD)/6_final.stamp))
+
+# picture with the changed cells highlighted
+.PHONY: picture-bank-eco
+picture-bank-eco: $(BANK_ECO_BUILD)/picture.stamp
+$(BANK_ECO_BUILD)/picture.stamp: $(BANK_ECO_BUILD)/6_final.stamp FORCE
+	$(call run_stage,picture-bank-eco,$@,$(BANK_ECO_BUILD)/6_final.def $(BANK_ECO_FLOW)/picture.tcl,$(THREADS),$(BANK_ECO_BUILD)/6_final.png,BANK_ECO_BUILD=$(BANK_ECO_BUILD) $(call picture,$(BANK_ECO_FLOW)/picture.tcl,$(BANK_ECO_BUILD)/picture.log) && test -s $(BANK_ECO_BUILD)/6_final.png)
