@@ -9,6 +9,10 @@ synthesize = $(SYNTHESIS) $(1) $(2) $(3) $(4) $(THREADS) $(5)
 LAYOUT = laypnr -threads $(THREADS) -no_init -no_splash --no-guess -exit
 layout = LAYOUT_SCRIPT=$(1) $(LAYOUT) -log $(2) tools/layout_stage.tcl > /dev/null
 
+# The slice's stages go through a hook of their own that turns off the router's crosstalk repair
+# before the common hook runs.
+layout_slice = LAYOUT_SCRIPT=$(1) $(LAYOUT) -log $(2) tools/slice_stage.tcl > /dev/null
+
 # pictures
 # The router draws none, so OpenROAD's viewer renders the DEF offscreen. Words: script, log.
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -gui
