@@ -306,6 +306,19 @@ four bank clock pins and the spine's registers. The top tree is balanced to the
 insertion delay that the bank's timing view reports at its clock pin. Inside
 the bank the macros are clocked from the register tree.
 
+The input ports' budgets count from the mean clock arrival at the spine's
+registers, and the hold check of an input path sets the reference's early edge
+against the capturing register's late edge, with 5% derates on the whole tree.
+The leaves and gates that clock only input capture registers therefore get a
+clock buffer of their own, placed up the tree until those registers lead the
+mean by about 25 ps. This takes the place of hold buffers on the data paths and
+stays within the port-register skew limit.
+
+The router's own crosstalk repair is turned off at the top. It buffered every
+long net in the spine for sharper edges, about 12,300 buffers, while no slew,
+capacitance or fanout limit was broken. The sign-off has no crosstalk check, so
+coupling on the spine's long buses is not analysed.
+
 Clock gates sit behind ``l3_clock_gate`` on the kit's gate, with ``scan_en`` as
 test enable. ``u_repl`` has one gate a set. The spine gates its queue entries,
 FIFO entries and write-buffer lines by the same rule, one gate for each register

@@ -45,11 +45,14 @@ $(SLICE_BUILD)/1_synth.stamp: FORCE
 # layout stages
 # Words: target, script, inputs, this stage. Each stage reads the previous stage's database, or
 # the netlist, and saves its own database and DEF.
-slice_views = $(SLICE_FLOW)/libraries.tcl $(SLICE_FLOW)/scan_swap.tcl $(SLICE_FLOW)/scan_stitch.tcl flow/scan_reorder.tcl $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) tools/layout_stage.tcl
+# The slice's stages run through a hook of their own, which turns off the router's crosstalk
+# repair (tools/slice_stage.tcl).
+slice_views = $(SLICE_FLOW)/libraries.tcl $(SLICE_FLOW)/scan_swap.tcl $(SLICE_FLOW)/scan_stitch.tcl flow/scan_reorder.tcl \
+  $(SLICE_FLOW)/capture_clock.tcl $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) tools/layout_stage.tcl tools/slice_stage.tcl
 define slice_stage
 $(1): $$(SLICE_BUILD)/$(4).stamp
 $$(SLICE_BUILD)/$(4).stamp: $(3) FORCE
-	$$(call run_stage,$(1),$$@,$(3) $$(SLICE_FLOW)/$(2).tcl $$(slice_views) $$(SLICE_SDC_FILES),$$(slice_settings),$$(SLICE_BUILD)/$(4).odb,mkdir -p $$(SLICE_REPORTS) && $$(call layout,$$(SLICE_FLOW)/$(2).tcl,$$(SLICE_BUILD)/$(4).log) || { tail -30 $$(SLICE_BUILD)/$(4).log; false; })
+	$$(call run_stage,$(1),$$@,$(3) $$(SLICE_FLOW)/$(2).tcl $$(slice_views) $$(SLICE_SDC_FILES),$$(slice_settings),$$(SLICE_BUILD)/$(4).odb,mkdir -p $$(SLICE_REPORTS) && $$(call layout_slice,$$(SLICE_FLOW)/$(2).tcl,$$(SLICE_BUILD)/$(4).log) || { tail -30 $$(SLICE_BUILD)/$(4).log; false; })
 endef
 $(eval $(call slice_stage,floorplan-slice,floorplan,$$(SLICE_NETLIST),1_floorplan))
 $(eval $(call slice_stage,power-slice,power,$$(SLICE_BUILD)/1_floorplan.stamp,2_power))

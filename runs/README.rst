@@ -21,6 +21,7 @@ run                     stage reached     WNS      TNS    hold              over
 ``bank_second_pass``    whole sign-off    +165.5   0      +8.3 (FF)         710       0          16,142 um2 (55%)
 ``slice_second_pass``   whole sign-off    +90.5    0      +8.8 (FF)         12        0          127,068 um2 (76%)
 ``signoff_clean``       both, from clean  +90.5    0      +8.3 (FF, flat)   12        0          as above
+``slice_buffers``       sign-off groups   +66.3    0      +1.0 (FF)         12        0          126,828 um2 (76%)
 ======================  ================  =======  =====  ================  ========  =========  ==================
 
 The overflow column counts the tracks over the router's adjusted capacity at

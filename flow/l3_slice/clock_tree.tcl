@@ -56,9 +56,11 @@ set scan_chains $::env(SPINE_SCAN_CHAINS)
 source flow/scan_reorder.tcl
 
 # port budgets behind the tree
-# With the tree built, the constraints are read again so that the port
-# delays count from the mean arrival at the spine's registers.
+# With the tree built, the input capture registers are clocked ahead of the
+# mean, and the constraints are read again so that the port delays count from
+# the mean arrival at the spine's registers.
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] capture_clock.tcl]
 read_sdc $::env(SLICE_SDC)
 estimate_parasitics -placement
 report_bank_clocks

@@ -148,6 +148,27 @@ foreach term [$block getBTerms] {
 }
 puts "input ports buffered: $port_buffers"
 
+# output buffers
+# Most outputs leave through the inverter behind their register's QN. A scan output that
+# a bank or the last flop of a chain drives over a short wire gets no repair, and gets a
+# buffer of its own here.
+set port_buffers 0
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "OUTPUT" || [$term getSigType] ne "SIGNAL"} continue
+  set net [$term getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && ([$master isBlock] || [$master isSequential])} {
+      set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+        -buffer_name output_buffer]
+      set_dont_touch $buffer
+      incr port_buffers
+    }
+  }
+}
+puts "output ports buffered: $port_buffers"
+
 # A buffer that repair puts on a register's output joins the register's band,
 # though it may stand anywhere along the wire, and legalizing would then drag
 # it into the band. Only the registers stay held.
