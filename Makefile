@@ -50,7 +50,12 @@ ci: ci-bank equiv-bank
 signoff_steps := signoff-bank signoff-slice check-floorplan-bank check-floorplan-slice \
   check-scan-bank check-scan-slice check-xprop check-vt check-flat-timing check-ir-bank check-ir-slice \
   check-power-sources check-depths check-cases
-.PHONY: signoff
+# A release runs the same steps with the sign-off's release bars.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff release
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
 signoff:
 	@failed=""; for step in $(signoff_steps); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: all steps passed"
