@@ -3,8 +3,8 @@ Design review
 
 The slice plan was reviewed against the requirements before design work, and
 each fault below was shown with a concrete failing case. A second review of the
-interface rules followed. Every fix is in the Slice interface or the Slice
-plan, and no requirement was eased. Bench runs are named by the ``+test=``
+interface rules followed, and a third review took the in-flight table. Every
+fix is in the Slice interface or the Slice plan, and no requirement was eased. Bench runs are named by the ``+test=``
 argument of the slice testbench.
 
 Plan review
@@ -71,7 +71,7 @@ Plan review
      - serious
      - Ageing and victim choice skip pending ways, and a set without a
        candidate answers retry.
-     - ``+test=pending_set``, and the pipeline model (ownership)
+     - ``+test=pending_set_same_set``, and the pipeline model (ownership)
    * - R8
      - A full prefetch queue stalled the shared request port, and every
        install woke every retried entry of its bank.
@@ -144,7 +144,7 @@ Interface review
      - Eligibility follows present state. A retry for lack of an entry waits
        for a free entry of its core. A retry on a pending line or set waits
        for an install to its bank and set completed since its grant.
-     - ``+test=pending_set``, and the pipeline model (deadlock)
+     - ``+test=pending_set_same_set``, and the pipeline model (deadlock)
    * - S3
      - Evicts had no stated order, so an older writeback of a line could
        reach memory after a newer one and overwrite it.
@@ -173,6 +173,204 @@ Interface review
      - minor
      - ``res_way`` is not defined on a retry.
      - the bank bench, which checks ``res_way`` only on hits and misses
+   * - S7
+     - One core's ``RD`` hits over the four banks at one request a cycle
+       reached 170 bits a cycle at ``QUEUE_DEPTH`` 2, because each queue
+       entry was held from E1 to the edge after its result.
+     - serious
+     - A queue entry is freed at its grant, and the lookup holds an entry of
+       the in-flight table of 8 from E2 to its result. One core now receives
+       256 bits a cycle.
+     - ``+test=one_core``, ``FIGURE one_core_bits_per_cycle``
+   * - S8
+     - Seven cores' ``RD`` hits, granted every other cycle, kept the response
+       FIFO's beats and the banks taken, so the install of a fill for the
+       eighth core could wait without limit.
+     - serious
+     - While an install that answers on the response port is ready, new
+       ``RD`` lookups are held. Beat 0 of the miss's response is sampled by
+       F+12, where F is the edge of the fill's last beat.
+     - ``+test=fill_under_hits``, beat 0 and ``fill_ready`` within 12 edges
+       of the fill in 16 phases of the hit stream
+
+In-flight table review
+----------------------
+
+The change that frees a queue entry at its grant into the shared in-flight
+table was reviewed against the requirements and the changed plan by a fresh
+reviewer, who worked concrete cases through it. Each finding was then checked
+against the Slice interface and the RTL. Where the design already did the
+right thing, the rule now stands in the specification. Accepted limits are
+stated there with their figures. A section named without a document is one of
+the Slice interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case or question
+     - severity
+     - fix or answer in the specification
+     - covered by
+   * - T1
+     - One core's ``RD`` hits over the four banks at one request a cycle, at
+       ``QUEUE_DEPTH`` 1 to 3.
+     - none
+     - 256 bits a cycle at every depth. Three table entries carry one lookup
+       every other cycle.
+     - ``+test=one_core``, ``FIGURE one_core_bits_per_cycle``, at all three
+       depths
+   * - T2
+     - A stream of ``RD`` hits fills its requester's share of three entries
+       exactly, so one retried lookup of the same requester leaves it two.
+     - minor
+     - Accepted. The stream runs at 204.8 bits a cycle until the retried
+       lookup completes (Slice plan, section Derived sizes and margins).
+     - not covered
+   * - T3
+     - A core that offers a ``RD`` every cycle fills its queue, and beat 0
+       comes at E11, E13 and E15 at depths 1, 2 and 3, past the E10 bound.
+     - minor
+     - The bound holds without contention, which the Slice interface defines
+       as no older lookup eligible (section Latency and throughput). The
+       saturated figures are stated in the Slice plan and are not held to the
+       bound.
+     - ``+test=latency_ring`` for the bound, the saturated figures not
+       covered
+   * - T4
+     - Two requests of one queue to one line: if the younger is granted
+       while the older waits retried, a ``RD`` after a ``WR`` returns the
+       data from before the write.
+     - none
+     - The younger waits while the older holds a table entry, in flight or
+       retried, until a result that is not a retry. Lookups of one queue to
+       different lines have no order (section Order and conflicts).
+     - ``+test=pending_set_same_set`` (a ``WR`` then a ``RD`` of one core
+       while its fill queue is full), and the pipeline model (order)
+   * - T5
+     - The younger request is checked in the cycle before it is written. An
+       older entry granted at that edge is in neither the queue nor the
+       table.
+     - none
+     - The check also takes the table entry that this grant takes (Slice
+       plan, section Derived sizes and margins).
+     - ``+test=pending_set_same_set`` (two reads of one core to one line
+       back to back), which fails without it
+   * - T6
+     - A ``PF`` and a ``RD`` of one core to one line with the ``PF`` retried:
+       does the same-line check cross classes?
+     - none
+     - It does not. Each queue keeps its own order, so a ``RD`` never waits
+       for the prefetch weight (section Order and conflicts).
+     - not covered, since the testbench accepts either order
+   * - T7
+     - A miss retried for want of a fill-queue entry must not make its line
+       pending.
+     - none
+     - A miss with ``lk_alloc`` low takes no victim and changes nothing
+       (section Cache behaviour).
+     - the bank bench's ``retry`` run, and ``+test=pending_set_same_set``
+   * - T8
+     - Retried misses of three requesters (3, 3 and 2) fill the table, and
+       every other core's hits wait for a memory round trip.
+     - minor
+     - Accepted and stated with the grant rate for R retried lookups
+       (section Arbitration). Nothing waits for ever, since retried lookups
+       wait only for installs and released fill-queue entries, which never
+       wait for the table.
+     - the pipeline model (deadlock), whose table is full far more often,
+       the stall itself not covered yet
+   * - T9
+     - A retried lookup must wait for its cause and not retry at once.
+     - none
+     - It is granted again after an install to its bank and set granted
+       since its grant, or when its core has a free fill-queue entry
+       (section Arbitration).
+     - ``+test=pending_set_same_set`` (retries and their wake-up), and the
+       pipeline model (deadlock)
+   * - T10
+     - If retried ``RD`` lookups kept their response beats, five of them
+       would hold all 10 and block the installs they wait for.
+     - none
+     - A ``RD`` that misses or is retried returns its two beats with its
+       result and reserves them again at its next grant (section Order and
+       conflicts).
+     - ``+test=miss_fill``, ``+test=prefetch_flood`` and
+       ``+test=pending_set_same_set``, which stop on the watchdog without the
+       return
+   * - T11
+     - An install that answers on the response port while seven cores
+       stream ``RD`` hits.
+     - none
+     - The S8 rule, with beat 0 by F+12 (section Latency and throughput).
+       The worst measured is F+11 at every depth.
+     - ``+test=fill_under_hits``, which fails without the rule
+   * - T12
+     - Installs and evicts must never take a table entry.
+     - none
+     - Stated in the Slice plan, section Derived sizes and margins.
+     - the pipeline model (deadlock)
+   * - T13
+     - The table index is the owner of a fill-queue entry, which lives on
+       after the result frees the table entry for a new lookup.
+     - none
+     - The owner is compared only while the fill-queue entry is reserved,
+       which the result ends. After it the entry is named by its fill id
+       (Slice plan, section Derived sizes and margins).
+     - ``+test=miss_fill`` and ``+test=writes``
+   * - T14
+     - What reset clears while table entries are in use, and whether a
+       result in flight across the reset can land on a new entry.
+     - none
+     - Reset frees every table entry, retry state, same-line hold, share and
+       FIFO reservation. The spine and the banks leave reset at the same
+       edge and the banks drop their operations (section Reset).
+     - ``+test=reset``
+   * - T15
+     - ``QUEUE_DEPTH`` 1 hangs in ``+test=pending_set_same_set`` with four
+       fills held and fails ``+test=config``, before and after the table.
+     - minor
+     - No fault of the slice. The hang is a loop through the testbench's
+       memory side, which keeps the fill of a core's first miss until its
+       second is filled, while the second waits for the first's fill-queue
+       entry. Section Fill channel forbids that wait. At depth 1 the config
+       run's weights act only among queued requests, since a core's second
+       read waits at the port (Slice plan, section Queue depth).
+     - ``make check-depths``, where both runs stay listed misses at depth 1,
+       the memory side's rule not covered yet
+   * - T16
+     - A requester is one queue, so one core can hold six table entries.
+     - none
+     - Stated in section Arbitration.
+     - not covered
+   * - T17
+     - A requester whose share holds three retried misses stops its queue,
+       and when a flit for it waits in the input buffer the port stops,
+       ``CFG`` flits included, until a fill returns.
+     - minor
+     - This is the Request flits rule, under which one flit may pass a
+       waiting ``RD``. The wait and its cause are stated in section Order
+       and conflicts, and the slice sets no bound of its own.
+     - not covered yet
+   * - T18
+     - The grant cycle now also picks a free table entry and checks the
+       share.
+     - none
+     - Its longest path has 69.0 ps of slack at global route, and the
+       slice's worst path 63.5 ps (Slice plan, section Timing budgets).
+     - setup timing of the slice at global route
+   * - T19
+     - Do retried lookups count toward their core's contention?
+     - none
+     - Yes, while they are eligible, and not while they wait for their cause
+       (section Arbitration).
+     - not covered
+   * - T20
+     - The top's cell count with the table.
+     - none
+     - 32,890 cells at ``QUEUE_DEPTH`` 2 (Slice plan, section Status).
+     - trial synthesis
 
 Protocol models
 ---------------
@@ -192,11 +390,11 @@ shown. Each counterexample is a case of the slice testbench.
    * - ageing and victim choice over pending ways (R7)
      - A ``PF`` miss leaves way 0 pending at RRIP 3, and the next miss to the
        set takes way 0.
-     - ``+test=pending_set``
+     - ``+test=pending_set_same_set``
    * - retry woken only by the release event (S2)
      - An install frees the core's only entry before the retried lookup's
        result arrives, and the lookup is never eligible again.
-     - ``+test=pending_set``
+     - ``+test=pending_set_same_set``
    * - fill-queue entry released at install (S1)
      - A write miss with a dirty victim installs and frees its entry, and the
        order FIFO then sends a ``WRITEBACK`` for a free entry.

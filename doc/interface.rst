@@ -400,6 +400,12 @@ Lines may return in any order, since each beat carries its fill id. The
 memory side answers a ``FETCH`` only once it holds the data of every earlier
 ``WRITEBACK`` of the same line, so that the fill returns the written data.
 
+The memory side must answer every ``FETCH`` without waiting for the fill of
+another. A miss of a core with no free fill-queue entry sends no ``FETCH``
+until an earlier fill of that core has been installed, so a memory side that
+keeps back one fill of a core until a later line of the same core is filled
+stops both for ever. At ``QUEUE_DEPTH`` 1 two misses of one core are enough.
+
 A fill for a fill id without an outstanding ``FETCH``, or beats out of order,
 break the memory side's obligations, and the slice's behaviour is then
 undefined.
@@ -475,7 +481,8 @@ of hits cannot starve a fill or a write acknowledge.
 When no evict or install is granted, one lookup is granted by weighted round
 robin over 16 requesters. Requester r is 8 times the class (0 demand, 1
 prefetch) plus the core. ``RD`` and ``WR`` use the demand queue of their core,
-and ``PF`` the prefetch queue.
+and ``PF`` the prefetch queue. A requester is thus one queue, and every core
+has two.
 
 A lookup leaves its queue when it is granted and takes an entry of the
 in-flight table, which has 8 entries shared by all requesters. The lookup keeps
@@ -484,13 +491,14 @@ until the result of a later grant that is not a retry. A retried lookup still
 belongs to its core and class, and it is granted again from its table entry,
 so it never needs a second one. An entry freed by a result at E6 can be taken
 by the grant at E7. A requester holds at most 3 table entries, counted the
-same way.
+same way, so one core holds at most 6.
 
 A lookup that is retried for want of a fill-queue entry (granted with
 ``lk_alloc`` low) becomes eligible again whenever its core has a free entry. A
 lookup retried on a pending line or a fully pending set becomes eligible again
-once an install to its bank and set has been granted after its own grant. An
-install counts from its grant for this rule.
+once an install to its bank and set has been granted after its own grant, also
+when that install was granted while the lookup was still in flight. An install
+counts from its grant for this rule.
 
 A queue entry is eligible when no older entry of its queue to the same line is
 still in the queue, no older lookup of its queue to the same line holds a table
@@ -517,13 +525,25 @@ an install to its set or for a free fill-queue entry of its core, and both come
 from installs, evicts, ``WRITEBACK`` commands and writeback beats, none of
 which waits for the table. A full table therefore cannot deadlock.
 
+Retried lookups can hold every table entry, for example when both requesters
+of one core and a requester of another core each hold misses that wait for a
+fill-queue entry. No lookup is then granted from any queue until the cause of
+one of them clears, which needs a fill from the memory side, so the slice sets
+no bound on that wait. The demand queues meanwhile fill, and ``req_ready`` can
+fall for every core (section Order and conflicts). With R retried lookups in
+the table, the remaining 8 minus R entries carry one lookup grant every five
+cycles each. Up to three retried lookups therefore leave the full rate of one
+lookup grant a cycle, and ``RD`` hits keep 256 bits a cycle while at least
+three entries hold no retried lookup.
+
 The effective weights follow two counters of each core, both 16 bits and
 saturating.
 
 - The contention counter adds one in each cycle in which the core's demand
   requester was eligible (with a queue entry or a retried lookup) and another
   core's lookup was granted, and one for each prefetch of the core that was
-  dropped.
+  dropped. A retried lookup counts only while it is eligible, not while it
+  waits for an install or a fill-queue entry.
 - The accuracy counter adds one for each ``RD`` hit of the core on a way whose
   prefetched bit was set.
 
@@ -571,15 +591,13 @@ pending is aged by adding 3 minus the largest RRIP value among them, the aged
 values are kept, and the victim is the first of them at 3. Pending ways are
 never chosen and never aged.
 
-A lookup is retried in the following cases, and becomes eligible again as
-stated.
+A lookup is retried in the following cases. Section Arbitration states when
+it becomes eligible again.
 
 - The tag matches a pending way, or every way of the set is pending on a miss.
-  The lookup becomes eligible once an install to its bank and set has completed
-  after its grant, including an install that completes while the lookup is in
-  flight.
-- A miss, or any ``WR``, found no free fill-queue entry of its core. The lookup
-  is eligible whenever an entry of its core is free.
+- A miss, or any ``WR``, found no free fill-queue entry of its core (granted
+  with ``lk_alloc`` low). Such a miss takes no victim, and its line is not
+  made pending.
 
 A lookup holds a fill-queue entry of its core when one is free at its grant.
 A ``RD`` or ``PF`` hit and a retry return it with the result. A miss or a ``WR``
@@ -728,9 +746,14 @@ Order and conflicts
 Requests of one core and class to one line are looked up in the order in which
 they were accepted. Requests to one line from different queues are looked up in
 grant order, which the arbitration decides, so the testbench must accept any
-such order. Each line behaves as if its lookups ran one at a time in that order.
-A ``RD`` returns the data of the last ``WR`` before it in that order, or the
-line's memory data if there was none.
+such order. Each line behaves as if its lookups ran one at a time in that
+order. A ``RD`` returns the data of the last ``WR`` before it in that order, or
+the line's memory data if there was none.
+
+The two queues of one core count as different queues here, so a ``RD`` never
+waits for the grant of a ``PF`` of its core to the same line, which the
+prefetch weight could hold back. Lookups of one queue to different lines have
+no order among them.
 
 .. list-table:: Outcomes where requests meet
    :header-rows: 1
@@ -780,7 +803,9 @@ line's memory data if there was none.
    * - response and writeback FIFOs
      - Space is reserved at grant, so neither overflows. An operation that
        cannot reserve waits, and a full response FIFO holds every ``RD``
-       lookup and every demand or write install.
+       lookup and every demand or write install. A ``RD`` lookup that misses
+       or is retried returns its two beats with its result, and a retried
+       ``RD`` reserves them again at its next grant.
    * - fill staging
      - One line. ``fill_ready`` stays low until the staged line's install is
        granted.
@@ -802,7 +827,11 @@ line's memory data if there was none.
    * - demand queue full
      - The flit waits at the port. The next flit may pass it as section
        Request flits says. When the two-entry input buffer holds flits that
-       cannot move, ``req_ready`` falls for every core.
+       cannot move, ``req_ready`` falls for every core, and a ``CFG`` flit
+       behind them waits too, until a queue takes one of them. When the
+       waiting flit's requester holds its 3 table entries with retried
+       lookups, its queue moves only after one of them completes, which
+       takes a fill from the memory side (section Arbitration).
    * - prefetch queue full
      - The ``PF`` is dropped without a response and counted as contention of
        its core.
@@ -828,11 +857,16 @@ first at which it is sampled high again.
 - ``req_ready``, ``fill_ready``, ``rsp_valid``, ``miss_valid`` and
   ``wb_valid`` are low at every edge from a+3 until the slice is ready again.
 - A reset abandons every outstanding request and miss, every queue, FIFO and
-  staged line, the write buffer, and a write packet in progress. No flit
-  accepted before the reset is combined with a flit accepted after it, and the
-  first flit accepted after reset is decoded as a header.
+  staged line, every in-flight table entry with its retry state, the write
+  buffer, and a write packet in progress. No flit accepted before the reset
+  is combined with a flit accepted after it, and the first flit accepted
+  after reset is decoded as a header.
 - The configuration registers return to their reset values and the arbitration
-  counters, credits and flags to theirs.
+  counters, credits and flags to theirs. Every FIFO reservation and table
+  share is free again.
+- The spine and the banks leave reset at the same edge, and every operation
+  in a bank is dropped, so no result of a lookup granted before the reset
+  reaches the spine after it.
 - Every bank then writes all 64 tag rows invalid and every RRIP value to 3, so
   the cache is empty. Dirty lines are lost without a writeback. A reset during
   this walk starts it again.

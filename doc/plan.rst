@@ -447,6 +447,15 @@ The ring's port-to-stage paths need about 160 ps inside the slice (est.). The
 bank budgets are checked once more by flat timing of the slice with extracted
 parasitics across both levels.
 
+In the grant cycle the spine also frees the table entry named by the result
+register, picks a free entry and checks each requester's share. At global
+route the longest of these paths runs from the result register through the
+release of the entry and the share check, the eligibility of the queues, the
+weighted round robin and the bank select to the clock gate of a bank request
+register, with 69.0 ps of slack at the slow corner. The worst path of the
+slice, with 63.5 ps, starts at the same register and runs through the
+fill-queue match of the result to the miss port's order FIFO.
+
 Scan
 ----
 
@@ -496,7 +505,7 @@ Derived sizes and margins
      - 10 beats
      - below
    * - in-flight table
-     - 8 entries, 3 for one requester
+     - 8 entries, 3 for one requester, 6 for one core
      - below
    * - one core's ``RD`` hits over four banks
      - one line every two cycles at ``QUEUE_DEPTH`` 1 or more
@@ -537,6 +546,45 @@ a requester at 3. The share keeps the retried misses of one requester, which
 wait for a memory round trip, from taking every entry and holding the lookups
 of every other core. Two requesters that alternate ``RD`` and ``PF`` hits at
 one request a cycle hold at most six entries.
+
+A requester is one queue, so a core has two requesters and holds at most six
+entries. Since a stream of ``RD`` hits needs the whole share, one retried
+lookup of the same requester leaves the stream two entries, which carry two
+lines every five cycles (204.8 bits a cycle) until that lookup completes. Retried lookups of other requesters do not slow the stream while
+three entries stay free of them. Three requesters can still fill the table
+with retried lookups, which then stops every queue until a fill returns. The
+Slice interface, section Arbitration, states this as a limit of the design.
+A smaller share would cost one core's 256 bits a cycle, and a table that
+retried lookups could never fill would need 3 entries for each of the 16
+requesters.
+
+Installs and evicts take no table entry, since they are granted from the
+install order and the evict order. A retried lookup waits only for an install
+or a released fill-queue entry, and neither waits for the table, so a table
+full of retried lookups always drains.
+
+The table index that names a lookup at the bank is also the owner of the
+fill-queue entry reserved at its grant. The owner is compared only while the
+fill-queue entry is reserved, and the lookup's result ends that, with a miss
+or ``WR`` hit taking the entry on and any other result returning it. From
+then on the entry is named by its fill id, so a new lookup in the same table
+entry from E7 on cannot be taken for the old one.
+
+The same-line check of a request is made in the cycle before the edge at
+which the request is written to its queue (E1). It takes the table entries
+that are held and not freed by a result at that edge, the entries of its
+queue that stay, and an older entry of its queue that is granted at that
+edge, which then leaves the queue and is not yet in the table. For that one
+the check takes the table entry that the grant takes. This case is the usual
+one, since a request that is granted at once leaves at the edge at which the
+next request of its core is written.
+
+A core that offers a ``RD`` every cycle fills its demand queue and the input
+buffer, because the read-return path takes a ``RD`` every other cycle. Each
+request then waits two cycles for every older ``RD`` of its core ahead of it,
+and its beat 0 reaches the mesh at E11, E13 and E15 at ``QUEUE_DEPTH`` 1, 2
+and 3. The E10 bound of the Slice interface does not apply there, since older
+lookups of the core are eligible.
 
 Verification
 ------------
@@ -629,10 +677,10 @@ Status
 The first synthesis gave 7,785 cells for a bank (2,697 flops), about a third
 of the requirements' planning figure of 22,000, with every function at full
 size. Placed and routed with scan, the clock tree and hold buffers, a bank has
-11,733 cells (run ``bank_second_pass``). The top synthesized to 31,808 cells at
-``QUEUE_DEPTH`` 2 (12,294 flops), against 20,000 planned, and to 31,768 on the
-banks' final views. Most of the top is flops that the
-interface fixes: the response FIFO (2,720), the write buffer (2,048), the
+11,733 cells (run ``bank_second_pass``). With the in-flight table the top
+synthesizes to 32,890 cells at ``QUEUE_DEPTH`` 2 (12,918 flops), against 20,000
+planned, and it synthesized to 31,772 cells (12,294 flops) before the table.
+Most of the top is flops that the interface fixes: the response FIFO (2,720), the write buffer (2,048), the
 writeback FIFO, fill staging, the ring (608) and the queues.
 
 Planned sizes
@@ -640,7 +688,7 @@ Planned sizes
 
 The requirements call every cell count an estimate until trial synthesis, so
 the planned sizes are now the trial counts. A bank is planned at 7,785 cells
-synthesized and about 11,700 placed, and the top at 31,808 synthesized. The
+synthesized and about 11,700 placed, and the top at 32,890 synthesized. The
 size limits are ceilings at about twice these counts, 16,000 cells for a bank
 and 64,000 for the top. Four banks and the top were planned at about 108,000
 placed cells in all.
@@ -648,12 +696,31 @@ placed cells in all.
 Queue depth
 ~~~~~~~~~~~
 
-A trial synthesis at each queue depth gave 24,650 cells at depth 1, 31,808 at
-depth 2 and 37,427 at depth 3. Depth 1 comes nearest the planned 20,000, but
-the throughput target is stated for depth 2. The testbench, built once with
-the default depth set to 1, measured 256 bits a cycle in its workload run, but
-its config, pending_set and same_set runs failed, pending_set by a hang with
-fills outstanding. The design keeps ``QUEUE_DEPTH`` at 2. The runs that still
+A trial synthesis at each queue depth gave 27,566 cells at depth 1, 32,890 at
+depth 2 and 39,188 at depth 3 with the in-flight table, against 24,650, 31,772
+and 37,427 before it. Depth 1 comes nearest the planned 20,000, but the
+throughput target is stated for depth 2, and the design keeps ``QUEUE_DEPTH``
+at 2.
+
+Depth 1 reaches 256 bits a cycle in the workload and one-core runs on the
+in-flight table, and meets the hit and install bounds. Two runs still fail
+there, and neither for a fault of the slice. The pending-set run gives one core
+two misses whose fills the testbench's memory side holds, and it waits for the
+fill of the second before it releases the first. At depth 1 the second miss
+has no fill-queue entry and sends no ``FETCH`` until the first is installed,
+so the testbench waits for ever. Such a memory side breaks the rule of the
+Slice interface, section Fill channel. The config run keeps two reads of every core
+outstanding and expects the weights to move the grant shares. At depth 1 the
+second read of a core waits at the request port, which admits flits in
+arrival order, so every core receives an eighth of the grants whatever its
+weight. Weights act only among requests that are in their queues, as section
+Arbitration of the Slice interface states.
+
+At depth 3 the config run missed its reset-weight check at seed 1 by one read
+(33 of 211 reads, 0.156 against 0.157). The share follows the random choice of lines in the
+measured window and ranges from 0.156 to 0.204 at depth 3 and from 0.161 to
+0.211 at depth 2 over seeds 1 to 16. With the same choice of lines both depths
+give 0.200, so the miss is not an effect of the depth. The runs that still
 fail at depth 1 or 3 are listed in the testbench's list of open items.
 
 The RTL is frozen at commit ``cccc768``. From there on an RTL change needs a
