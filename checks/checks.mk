@@ -23,7 +23,7 @@ check-floorplan-bank:
 SLICE_PLACED ?= $(SLICE_BUILD)/4_place.odb
 check-floorplan-slice:
 	@mkdir -p $(CHECKS_BUILD)
-	CHECK_DATABASE=$(SLICE_PLACED) CHECK_LEVEL=slice CHECK_STAGE=placed CHECK_SCAN_CHAINS=48 CHECK_SCAN_LENGTH=525 \
+	CHECK_DATABASE=$(SLICE_PLACED) CHECK_LEVEL=slice CHECK_STAGE=placed CHECK_SCAN_CHAINS=$$(( $(SPINE_SCAN_CHAINS) + 24 )) CHECK_SPINE_CHAINS=$(SPINE_SCAN_CHAINS) CHECK_SCAN_LENGTH=525 \
 	  $(call check_layout,checks/floorplan.tcl,$(CHECKS_BUILD)/floorplan_slice.log)
 
 # scan shift through every chain
@@ -31,7 +31,7 @@ check-scan-bank:
 	$(call scan_shift,l3_bank,$(CHECKS_BUILD)/scan_bank,$(BANK_SCAN_CHAINS),$(bank_netlist))
 
 check-scan-slice:
-	$(call scan_shift,l3_slice,$(CHECKS_BUILD)/scan_slice,48,$(slice_netlist) $(bank_netlist))
+	$(call scan_shift,l3_slice,$(CHECKS_BUILD)/scan_slice,$(shell echo $$(( $(SPINE_SCAN_CHAINS) + 24 ))),$(slice_netlist) $(bank_netlist))
 
 # unknown control outputs after reset
 check-xprop:

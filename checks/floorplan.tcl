@@ -260,7 +260,7 @@ if {$stage eq "placed"} {
   set longest_allowed $::env(CHECK_SCAN_LENGTH)
   # The database carries no Liberty, so buffers and inverters are known by the kit's names.
   proc is_buffer {inst} {
-    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+    regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
   }
 
   # The next stage behind a net: a flop's SI, a bank's scan input, or the scan_out port.
@@ -329,12 +329,13 @@ if {$stage eq "placed"} {
         break
       }
     }
-    # Chains 24 + 6b to 29 + 6b of the slice run through bank b, in the interface's bank order.
+    # The spine's chains come first, then six through each bank, in the interface's bank order.
     if {$level eq "slice"} {
+      set spine_chains $::env(CHECK_SPINE_CHAINS)
       set expected {}
-      if {$chain >= 24} {
-        set bank [lindex {u_bank_nw u_bank_ne u_bank_sw u_bank_se} [expr {($chain - 24) / 6}]]
-        set expected [list "$bank/scan_out\[[expr {($chain - 24) % 6}]\]"]
+      if {$chain >= $spine_chains} {
+        set bank [lindex {u_bank_nw u_bank_ne u_bank_sw u_bank_se} [expr {($chain - $spine_chains) / 6}]]
+        set expected [list "$bank/scan_out\[[expr {($chain - $spine_chains) % 6}]\]"]
       }
       if {$banks ne $expected} {
         fault "chain $chain runs through [expr {[llength $banks] ? [join $banks] : "no bank"}], not [expr {[llength $expected] ? $expected : "the spine alone"}]"

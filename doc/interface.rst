@@ -146,12 +146,12 @@ flops, so no output depends combinationally on an input. The slice has
      - scan shift enable, also the test enable of every clock gate
    * - ``scan_in``
      - in
-     - 48
+     - 50
      - south
-     - scan chain inputs, 24 spine chains then 6 for each bank
+     - scan chain inputs, 26 spine chains then 6 for each bank
    * - ``scan_out``
      - out
-     - 48
+     - 50
      - south
      - scan chain outputs, tied low until the chains are stitched
 
@@ -557,6 +557,13 @@ contended core, else the demand weight. The effective prefetch weight is the
 prefetch weight for an accurate core, else 0. A requester at weight 0 is
 granted only in a cycle in which no eligible requester has credit.
 
+At ``QUEUE_DEPTH`` 1, while every core keeps two or more demand requests
+outstanding, a demand weight above the other cores' does not raise its core's
+share of the lookup grants, and a weight below theirs still lowers it. Each
+queue then holds one request, the core's next request waits at the request
+port behind flits that arrived earlier, and the credits reload whenever the
+heavier core has no eligible request.
+
 Cache behaviour
 ---------------
 
@@ -881,9 +888,9 @@ Scan and modes
 
 The slice has two modes. In ``func`` the clock runs at 800 MHz and ``scan_en``
 is low. In ``shift`` the clock runs at 100 MHz, ``scan_en`` is high, and every
-flop of the slice, the ring stages included, shifts along one of 48 chains of
-about 500 flops from ``scan_in`` to ``scan_out``. Chains 0 to 23 are in the
-spine and chains 24 + 6b to 29 + 6b in bank b, in the bank order of section
+flop of the slice, the ring stages included, shifts along one of 50 chains of
+about 500 flops from ``scan_in`` to ``scan_out``. Chains 0 to 25 are in the
+spine and chains 26 + 6b to 31 + 6b in bank b, in the bank order of section
 Addresses. ``scan_en`` also enables every clock gate.
 
 Bank partition interface

@@ -461,8 +461,9 @@ Scan
 
 Every flop except those inside the macros is scanned. Chains are stitched by
 location after placement, about 500 flops each. A bank has 6 chains on its own
-``scan_`` ports, and the spine has 24, so the slice has 48. Shift runs at
-100 MHz.
+``scan_`` ports, and the spine has 26, so the slice has 50. The spine had 24
+chains until the in-flight table added 624 flops, which made them 538 and 539
+flops long. Shift runs at 100 MHz.
 
 Late change
 -----------
@@ -703,25 +704,24 @@ throughput target is stated for depth 2, and the design keeps ``QUEUE_DEPTH``
 at 2.
 
 Depth 1 reaches 256 bits a cycle in the workload and one-core runs on the
-in-flight table, and meets the hit and install bounds. Two runs still fail
-there, and neither for a fault of the slice. The pending-set run gives one core
-two misses whose fills the testbench's memory side holds, and it waits for the
-fill of the second before it releases the first. At depth 1 the second miss
-has no fill-queue entry and sends no ``FETCH`` until the first is installed,
-so the testbench waits for ever. Such a memory side breaks the rule of the
-Slice interface, section Fill channel. The config run keeps two reads of every core
-outstanding and expects the weights to move the grant shares. At depth 1 the
-second read of a core waits at the request port, which admits flits in
-arrival order, so every core receives an eighth of the grants whatever its
-weight. Weights act only among requests that are in their queues, as section
-Arbitration of the Slice interface states.
+in-flight table, and meets the hit and install bounds. Every bench run passes
+at depths 1, 2 and 3 (``make check-depths``). Two runs had assumed two entries
+a core. The pending-set run gave one core two misses whose fills the
+testbench's memory side held, and waited for the fill of the second before it
+released the first. At depth 1 the second miss has no fill-queue entry and
+sends no ``FETCH`` until the first is installed, so such a memory side breaks
+the rule of the Slice interface, section Fill channel, and the run now holds
+at most one miss a core there. The config run keeps two reads of every core
+outstanding. At depth 1 the second read of a core waits at the request port,
+which admits flits in arrival order, so a higher weight cannot raise a core's
+share. The Slice interface, section Arbitration, states this, and the run
+checks it at depth 1.
 
-At depth 3 the config run missed its reset-weight check at seed 1 by one read
-(33 of 211 reads, 0.156 against 0.157). The share follows the random choice of lines in the
-measured window and ranges from 0.156 to 0.204 at depth 3 and from 0.161 to
-0.211 at depth 2 over seeds 1 to 16. With the same choice of lines both depths
-give 0.200, so the miss is not an effect of the depth. The runs that still
-fail at depth 1 or 3 are listed in the testbench's list of open items.
+The reset-weight check of the config run measured its share right after a
+reset, with every line cold, so misses rather than the weight set the share
+(0.156 against 0.157 at depth 3). The run now reads its lines once before it
+measures, as its first weight check already did, and measures 0.196 at depth 3
+and 0.203 at depth 2 against the unchanged threshold.
 
 The RTL is frozen at commit ``cccc768``. From there on an RTL change needs a
 reason from a report, a review or a failing test, and the bank outline of

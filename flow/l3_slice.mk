@@ -28,7 +28,7 @@ export SLICE_NETLIST ?= $(SLICE_BUILD)/1_synth.v
 export SPINE_WIDTH ?= 89.856
 export BANK_CHANNEL ?= 8.64
 
-export SPINE_SCAN_CHAINS ?= 24
+export SPINE_SCAN_CHAINS ?= 26
 
 slice_settings = $(SPINE_WIDTH) $(BANK_CHANNEL) $(SPINE_SCAN_CHAINS) $(THREADS)
 

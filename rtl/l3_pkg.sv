@@ -33,7 +33,7 @@ package l3_pkg;
 
   // scan chains, about 500 flops each
   localparam int BANK_SCAN_CHAINS = 6;
-  localparam int SPINE_SCAN_CHAINS = 24;
+  localparam int SPINE_SCAN_CHAINS = 26;
   localparam int SLICE_SCAN_CHAINS = SPINE_SCAN_CHAINS + BANKS * BANK_SCAN_CHAINS;
 
   // address fields

@@ -33,7 +33,17 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -di
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
+
+# ring input margin
+# The ring's first stage shares its clock leaves with other registers, so it is
+# not clocked ahead of the mean as the other input registers are, and its
+# extracted hold at the fast corner read up to 15 ps below this estimate. Its
+# clock pins take 20 ps more hold uncertainty for this repair only.
+set ring_clock_pins [get_pins u_ring.stage_one*/CLK]
+puts "ring first-stage clock pins: [llength $ring_clock_pins]"
+set_clock_uncertainty -hold 28 $ring_clock_pins
 repair_timing -hold -hold_margin 10
+set_clock_uncertainty -hold 8 $ring_clock_pins
 
 # scan enable tree
 # Case analysis holds scan_en constant in both modes, so no repair above sees the tree
