@@ -43,21 +43,36 @@ include eco/eco.mk
 
 ci: ci-bank equiv-bank
 
-# sign-off of both levels
-# Every step runs even when an earlier one fails, so one run shows all that is open. The bank
-# goes first, since the slice is built on its views and its flat timing reads the bank's
-# parasitics.
-signoff_steps := signoff-bank signoff-slice check-floorplan-bank check-floorplan-slice \
-  check-scan-bank check-scan-slice check-xprop check-vt check-flat-timing check-ir-bank check-ir-slice \
-  check-power-sources check-depths check-cases
+# sign-off of both levels and the ECO
+# Every step runs even when an earlier one fails, so one run shows all that is open. The
+# layouts are built first, one stage at a time. The four sign-off runs then share the machine,
+# each with its own log under build/signoff_logs; the bank's runs end long before the slice's,
+# whose levels check reads them. The project's checks follow, since flat timing reads the
+# parasitics that the sign-off runs extract.
+signoff_builds := gds-bank views-bank picture-final-bank bank-eco gds-slice views-slice picture-final-slice slice-eco
+signoff_runs := signoff-bank signoff-bank-eco signoff-slice signoff-slice-eco
+signoff_checks := check-floorplan-bank check-floorplan-slice check-scan-bank check-scan-slice check-xprop check-vt \
+  check-flat-timing check-flat-timing-eco check-ir-bank check-ir-slice check-power-sources check-depths check-cases
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+
 # A release runs the same steps with the sign-off's release bars.
 SIGNOFF_FLAGS ?=
+export SIGNOFF_CORES ?= 4
 .PHONY: signoff release
 release:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 signoff:
-	@failed=""; for step in $(signoff_steps); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	@failed=""; rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) --no-print-directory $(signoff_builds) || failed=" builds"; \
+	for step in $(signoff_runs); do \
+	  ( $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$step.status ) & \
+	done; wait; \
+	for step in $(signoff_runs); do \
+	  grep -E '^(PASS|FAIL|N/A|SIGNOFF|figures)' $(SIGNOFF_LOGS)/$$step.log | sed "s/^/$$step: /"; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 ] || failed="$$failed $$step"; \
+	done; \
+	for step in $(signoff_checks); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: all steps passed"
 
 FORCE:

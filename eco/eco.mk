@@ -18,3 +18,11 @@ $(BUILD)/eco/sources.stamp: FORCE
 	$(call run_stage,eco-sources,$@,$(eco_originals) $(ECO_PATCHES),$(ECO_PATCHES),$(ECO_SOURCE)/rtl/l3_bank.sv,$(eco_copy))
 
 include flow/l3_bank_eco.mk
+include flow/l3_slice_eco.mk
+
+# hand-off of the ECO
+# make handoff copies both ECO levels beside the closed design: the bank's database, GDS,
+# views, parasitics and constraints, and the slice's database, GDS and views on the ECO bank.
+ECO_BANK_BUILD := $(BANK_ECO_BUILD)
+ECO_SLICE_BUILD := $(SLICE_ECO_BUILD)
+eco-handoff-inputs: gds-bank-eco views-bank-eco $(BANK_ECO_BUILD)/views_handoff.stamp slice-eco

@@ -86,7 +86,7 @@ $(eval $(call bank_view,fast,$(BANK_BUILD)/views/l3_bank_fast.lib))
 
 # sign-off of the bank, rebuilt to GDS and views
 signoff-bank: gds-bank views-bank picture-final-bank
-	signoff run signoff/l3_bank.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/l3_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 ci-bank: place-bank
 

@@ -56,7 +56,7 @@ bank-eco: gds-bank-eco views-bank-eco loop-bank-eco picture-bank-eco
 
 # sign-off of the change
 signoff-bank-eco: bank-eco
-	signoff run signoff/l3_bank_eco.toml --out build/signoff/l3_bank_eco -j $(BANK_ECO_THREADS)
+	signoff run signoff/l3_bank_eco.toml --out build/signoff/l3_bank_eco -j $(BANK_ECO_THREADS) $(SIGNOFF_FLAGS)
 
 # replacement loop before and after the change, on extracted wires at the slow corner
 .PHONY: loop-bank-eco

@@ -109,4 +109,4 @@ $(BANK_BUILD)/views_handoff.stamp: $(BANK_BUILD)/6_final.stamp FORCE
 
 # sign-off of the slice, rebuilt to GDS
 signoff-slice: gds-bank views-bank gds-slice picture-final-slice
-	signoff run signoff/l3_slice.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/l3_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
