@@ -45,12 +45,14 @@ ci: ci-bank equiv-bank
 
 # sign-off of both levels and the ECO
 # Every step runs even when an earlier one fails, so one run shows all that is open. The
-# layouts are built first, one stage at a time. The four sign-off runs then share the machine,
-# each with its own log under build/signoff_logs; the bank's runs end long before the slice's,
-# whose levels check reads them. The project's checks follow, since flat timing reads the
-# parasitics that the sign-off runs extract.
+# layouts are built first, one stage at a time. The sign-off runs then share the machine in two
+# waves, each run with its own log under build/signoff_logs: the two banks first, since each
+# slice's levels and power checks read its bank's run, then the two slices. The project's checks
+# follow, since flat timing reads the parasitics that the sign-off runs extract.
 signoff_builds := gds-bank views-bank picture-final-bank bank-eco gds-slice views-slice picture-final-slice slice-eco
-signoff_runs := signoff-bank signoff-bank-eco signoff-slice signoff-slice-eco
+signoff_banks := signoff-bank signoff-bank-eco
+signoff_slices := signoff-slice signoff-slice-eco
+signoff_runs := $(signoff_banks) $(signoff_slices)
 signoff_checks := check-floorplan-bank check-floorplan-slice check-scan-bank check-scan-slice check-xprop check-vt \
   check-flat-timing check-flat-timing-eco check-ir-bank check-ir-slice check-power-sources check-depths check-cases
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
@@ -65,9 +67,11 @@ release:
 signoff:
 	@failed=""; rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory $(signoff_builds) || failed=" builds"; \
-	for step in $(signoff_runs); do \
-	  ( $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$step.status ) & \
-	done; wait; \
+	for wave in "$(signoff_banks)" "$(signoff_slices)"; do \
+	  for step in $$wave; do \
+	    ( $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$step.status ) & \
+	  done; wait; \
+	done; \
 	for step in $(signoff_runs); do \
 	  grep -E '^(PASS|FAIL|N/A|SIGNOFF|figures)' $(SIGNOFF_LOGS)/$$step.log | sed "s/^/$$step: /"; \
 	  [ "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 ] || failed="$$failed $$step"; \

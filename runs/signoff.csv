@@ -26,16 +26,33 @@ l3_bank_eco,timed_endpoints,14522
 l3_bank_eco,wire_length_um,306037
 l3_slice,bench_hit_bits_per_cycle,256
 l3_slice,bench_hit_latency_cycles,9
+l3_slice,bench_one_core_bits_per_cycle,256
 l3_slice,bench_ring_latency_cycles,2
-l3_slice,cell_area_um2,8823
+l3_slice,cell_area_um2,8493.96
 l3_slice,core_area_um2,167573
 l3_slice,die_area_um2,167573
 l3_slice,excepted_endpoints,0
 l3_slice,exceptions,1
-l3_slice,hold_slack_ns,0.008762
+l3_slice,hold_slack_ns,0.005478
 l3_slice,period_ns,1.25
-l3_slice,power_mw,332.401
-l3_slice,setup_slack_ns,0.090484
-l3_slice,synth_cells,31768
-l3_slice,timed_endpoints,53918
-l3_slice,wire_length_um,1.06306e+06
+l3_slice,power_mw,332.385
+l3_slice,setup_slack_ns,0.080374
+l3_slice,synth_cells,32974
+l3_slice,timed_endpoints,56434
+l3_slice,wire_length_um,1.05417e+06
+l3_slice_eco,bench_hit_bits_per_cycle,256
+l3_slice_eco,bench_hit_latency_cycles,9
+l3_slice_eco,bench_one_core_bits_per_cycle,256
+l3_slice_eco,bench_ring_latency_cycles,2
+l3_slice_eco,cell_area_um2,8493.96
+l3_slice_eco,core_area_um2,167573
+l3_slice_eco,die_area_um2,167573
+l3_slice_eco,excepted_endpoints,0
+l3_slice_eco,exceptions,1
+l3_slice_eco,hold_slack_ns,0.005478
+l3_slice_eco,period_ns,1.25
+l3_slice_eco,power_mw,332.223
+l3_slice_eco,setup_slack_ns,0.080374
+l3_slice_eco,synth_cells,32974
+l3_slice_eco,timed_endpoints,56434
+l3_slice_eco,wire_length_um,1.05417e+06
