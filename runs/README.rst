@@ -22,6 +22,8 @@ run                     stage reached     WNS      TNS    hold              over
 ``slice_second_pass``   whole sign-off    +90.5    0      +8.8 (FF)         12        0          127,068 um2 (76%)
 ``signoff_clean``       both, from clean  +90.5    0      +8.3 (FF, flat)   12        0          as above
 ``slice_buffers``       sign-off groups   +66.3    0      +1.0 (FF)         12        0          126,828 um2 (76%)
+``bank_eco``            ECO sign-off      +162.9   0      +8.3 (FF)         429       0          as the bank
+``release_1.0``         all four, release +80.4    0      +5.5 (FF)         0         0          8,494 um2 of cells
 ======================  ================  =======  =====  ================  ========  =========  ==================
 
 The overflow column counts the tracks over the router's adjusted capacity at
