@@ -272,6 +272,52 @@ on every port bit. The ring's first stage shares its clock leaves with other
 registers and is not clocked ahead. The sign-off limit on the distance of any
 port register from the mean is 62.5 ps.
 
+.. list-table:: Clock at the registers in run release_1.0
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - block
+     - corner
+     - mean arrival at its registers
+     - port registers, worst distance from the mean
+     - clock slew, worst at a register
+   * - ``l3_slice``
+     - SS
+     - 528.5 ps
+     - 31.1 ps
+     -
+   * - ``l3_slice``
+     - TT
+     - 405.2 ps
+     - 21.6 ps
+     - 31.7 ps
+   * - ``l3_slice``
+     - FF
+     - 334.3 ps
+     - 16.7 ps
+     -
+   * - ``l3_bank``
+     - SS
+     - 205.0 ps
+     - 22.0 ps
+     -
+   * - ``l3_bank``
+     - TT
+     - 149.9 ps
+     - 17.2 ps
+     - 42.8 ps
+   * - ``l3_bank``
+     - FF
+     - 119.0 ps
+     - 15.8 ps
+     -
+
+The slice's figures are those of the spine's registers, counted from the
+slice's ``clk`` pin, with the banks timed by their views. The bank's figures
+count from the bank's own ``clk`` pin. The spread of all register arrivals that
+the sign-off reports is 48.1 ps in the slice and 41.5 ps in the bank. Clock
+slew is judged at TT only.
+
 Port budgets
 ------------
 

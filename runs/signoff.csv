@@ -55,4 +55,5 @@ l3_slice_eco,power_mw,332.223
 l3_slice_eco,setup_slack_ns,0.080374
 l3_slice_eco,synth_cells,32974
 l3_slice_eco,timed_endpoints,56434
+l3_slice_eco,top_changed_cells,0
 l3_slice_eco,wire_length_um,1.05417e+06

@@ -100,10 +100,13 @@ Open and noticed:
   12,300 buffers on the spine's long nets while no slew, capacitance or fanout
   limit was broken. The sign-off has no crosstalk check, so coupling on the
   spine's buses is not analysed.
-- Hold is thinnest on the ring's input ports, +5.5 ps at FF at the top and
-  +1.2 ps (+0.7 ps on the ECO) in flat timing,
-  whose first-stage registers share clock leaves with other registers and
-  are not clocked ahead of the mean as the other input registers are.
+- Hold is thin at FF. At the top the worst is +5.5 ps, on a scan path between
+  two response staging registers. In flat timing it is +1.2 ps (+0.7 ps on the
+  ECO), from `req_valid` into `u_req_in.head_valid`, where the slice's own
+  sign-off reads +9.1 ps. Flat timing counts the port delays from the mean
+  clock arrival over the registers of both levels, 303.8 ps at FF, which the
+  banks' registers pull below the mean of the spine's registers (334.3 ps)
+  from which the slice's port budgets are signed off.
 - Retried lookups can fill the in-flight table (three requesters at three, two
   and three entries), which stops queue grants until a fill returns. No lookup
   waits forever. No bench run drives that case (review row T8), nor the port
