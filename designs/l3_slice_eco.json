@@ -64,7 +64,7 @@
       "+test=backpressure",
       "+test=reset",
       "+test=prefetch_flood",
-      "+test=pending_set_same_set",
+      "+test=retries",
       "+test=fill_under_hits"
     ]
   },

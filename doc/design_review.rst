@@ -71,7 +71,7 @@ Plan review
      - serious
      - Ageing and victim choice skip pending ways, and a set without a
        candidate answers retry.
-     - ``+test=pending_set_same_set``, and the pipeline model (ownership)
+     - ``+test=retries``, and the pipeline model (ownership)
    * - R8
      - A full prefetch queue stalled the shared request port, and every
        install woke every retried entry of its bank.
@@ -144,7 +144,7 @@ Interface review
      - Eligibility follows present state. A retry for lack of an entry waits
        for a free entry of its core. A retry on a pending line or set waits
        for an install to its bank and set completed since its grant.
-     - ``+test=pending_set_same_set``, and the pipeline model (deadlock)
+     - ``+test=retries``, and the pipeline model (deadlock)
    * - S3
      - Evicts had no stated order, so an older writeback of a line could
        reach memory after a newer one and overwrite it.
@@ -246,7 +246,7 @@ the Slice interface.
      - The younger waits while the older holds a table entry, in flight or
        retried, until a result that is not a retry. Lookups of one queue to
        different lines have no order (section Order and conflicts).
-     - ``+test=pending_set_same_set`` (a ``WR`` then a ``RD`` of one core
+     - ``+test=retries`` (a ``WR`` then a ``RD`` of one core
        while its fill queue is full), and the pipeline model (order)
    * - T5
      - The younger request is checked in the cycle before it is written. An
@@ -255,7 +255,7 @@ the Slice interface.
      - none
      - The check also takes the table entry that this grant takes (Slice
        plan, section Derived sizes and margins).
-     - ``+test=pending_set_same_set`` (two reads of one core to one line
+     - ``+test=retries`` (two reads of one core to one line
        back to back), which fails without it
    * - T6
      - A ``PF`` and a ``RD`` of one core to one line with the ``PF`` retried:
@@ -270,7 +270,7 @@ the Slice interface.
      - none
      - A miss with ``lk_alloc`` low takes no victim and changes nothing
        (section Cache behaviour).
-     - the bank bench's ``retry`` run, and ``+test=pending_set_same_set``
+     - the bank bench's ``retry`` run, and ``+test=retries``
    * - T8
      - Retried misses of three requesters (3, 3 and 2) fill the table, and
        every other core's hits wait for a memory round trip.
@@ -279,15 +279,16 @@ the Slice interface.
        (section Arbitration). Nothing waits for ever, since retried lookups
        wait only for installs and released fill-queue entries, which never
        wait for the table.
-     - the pipeline model (deadlock), whose table is full far more often,
-       the stall itself not covered yet
+     - ``+test=retries``, hits through the last free entry at one grant
+       every five cycles and held while none is free, and the pipeline model
+       (deadlock), whose table is full far more often
    * - T9
      - A retried lookup must wait for its cause and not retry at once.
      - none
      - It is granted again after an install to its bank and set granted
        since its grant, or when its core has a free fill-queue entry
        (section Arbitration).
-     - ``+test=pending_set_same_set`` (retries and their wake-up), and the
+     - ``+test=retries`` (retries and their wake-up), and the
        pipeline model (deadlock)
    * - T10
      - If retried ``RD`` lookups kept their response beats, five of them
@@ -297,7 +298,7 @@ the Slice interface.
        result and reserves them again at its next grant (section Order and
        conflicts).
      - ``+test=miss_fill``, ``+test=prefetch_flood`` and
-       ``+test=pending_set_same_set``, which stop on the watchdog without the
+       ``+test=retries``, which stop on the watchdog without the
        return
    * - T11
      - An install that answers on the response port while seven cores
@@ -328,7 +329,7 @@ the Slice interface.
        edge and the banks drop their operations (section Reset).
      - ``+test=reset``
    * - T15
-     - ``QUEUE_DEPTH`` 1 hangs in ``+test=pending_set_same_set`` with four
+     - ``QUEUE_DEPTH`` 1 hangs in ``+test=retries`` with four
        fills held and fails ``+test=config``, before and after the table.
      - minor
      - No fault of the slice. The hang is a loop through the testbench's
@@ -337,13 +338,13 @@ the Slice interface.
        entry. Section Fill channel forbids that wait. At depth 1 the config
        run's weights act only among queued requests, since a core's second
        read waits at the port (Slice plan, section Queue depth).
-     - ``make check-depths``, where both runs stay listed misses at depth 1,
-       the memory side's rule not covered yet
+     - ``make check-depths``, where every run passes at depths 1 and 3, since
+       the testbench's memory side now keeps the rule
    * - T16
      - A requester is one queue, so one core can hold six table entries.
      - none
      - Stated in section Arbitration.
-     - not covered
+     - ``+test=retries``, three retried misses in each queue of one core
    * - T17
      - A requester whose share holds three retried misses stops its queue,
        and when a flit for it waits in the input buffer the port stops,
@@ -352,7 +353,8 @@ the Slice interface.
      - This is the Request flits rule, under which one flit may pass a
        waiting ``RD``. The wait and its cause are stated in section Order
        and conflicts, and the slice sets no bound of its own.
-     - not covered yet
+     - ``+test=retries``, also with a ``WR`` header behind one waiting
+       read
    * - T18
      - The grant cycle now also picks a free table entry and checks the
        share.
@@ -365,7 +367,8 @@ the Slice interface.
      - none
      - Yes, while they are eligible, and not while they wait for their cause
        (section Arbitration).
-     - not covered
+     - ``+test=retries``, where a core that waits retried through an
+       epoch ends it uncontended, the count while eligible not covered
    * - T20
      - The top's cell count with the table.
      - none
@@ -390,11 +393,11 @@ shown. Each counterexample is a case of the slice testbench.
    * - ageing and victim choice over pending ways (R7)
      - A ``PF`` miss leaves way 0 pending at RRIP 3, and the next miss to the
        set takes way 0.
-     - ``+test=pending_set_same_set``
+     - ``+test=retries``
    * - retry woken only by the release event (S2)
      - An install frees the core's only entry before the retried lookup's
        result arrives, and the lookup is never eligible again.
-     - ``+test=pending_set_same_set``
+     - ``+test=retries``
    * - fill-queue entry released at install (S1)
      - A write miss with a dirty victim installs and frees its entry, and the
        order FIFO then sends a ``WRITEBACK`` for a free entry.

@@ -593,9 +593,10 @@ Verification
 The slice testbench is written from the Slice interface and checks against a
 transaction-level reference model. Every run checks each response, miss command
 and writeback beat against the model, keeps the handshake rules of every
-channel and stops on a watchdog. The sign-off takes at most twelve runs, so two
-runs hold two test procedures each, with a reset between ``pending_set`` and
-``same_set``.
+channel and stops on a watchdog. The sign-off takes at most twelve runs, so
+``latency_ring`` holds two test procedures and ``retries`` holds four
+(``pending_set``, ``same_set``, ``table_full`` and ``port_stall``), with a reset
+before each but the first.
 
 .. list-table:: Slice testbench runs
    :header-rows: 1
@@ -622,7 +623,8 @@ runs hold two test procedures each, with a reset between ``pending_set`` and
      -
    * - ``writes``
      - write misses and hits, acknowledges, dirty victims with the miss and
-       writeback ports stopped
+       writeback ports stopped, and the installs of every fill-queue entry
+       of each core after another core's miss with a dirty victim
      -
    * - ``errors``
      - injected single and double errors, poisoned and corrected fills,
@@ -641,12 +643,22 @@ runs hold two test procedures each, with a reset between ``pending_set`` and
      -
    * - ``prefetch_flood``
      - demand hits beside a prefetch flood, alternating ``RD`` and ``PF``
-       hits with ``req_ready`` high
+       hits with ``req_ready`` high, the prefetch weight in the share of one
+       bank, and a core made accurate by more than 4096 useful hits in one
+       epoch
      -
-   * - ``pending_set_same_set``
-     - pending ways, retries and their wake-up, hits of a core with a full
-       fill queue, then back-to-back lookups to one set, writeback order,
-       same-line order and a replacement sweep
+   * - ``retries``
+     - ``pending_set``: pending ways, retries and their wake-up, and hits of a
+       core with a full fill queue. ``same_set``: back-to-back lookups to one
+       set, writeback order, same-line order and a replacement sweep.
+       ``table_full``: retried misses of three requesters fill the in-flight
+       table, one core holds three in each of its queues, other cores' hits
+       pass the last free entry at one grant every five cycles and wait while
+       none is free, and a core that waits retried through an epoch ends it
+       uncontended. ``port_stall``: a requester at its share with a full
+       demand queue, flits that pass one waiting read, the port and a ``CFG``
+       flit stopped behind two until a fill returns, a ``WR`` header behind
+       one, and the order of one line through the drain.
      -
    * - ``fill_under_hits``
      - the fill of a ``RD`` miss of core 7 while the other seven cores stream
@@ -655,9 +667,9 @@ runs hold two test procedures each, with a reset between ``pending_set`` and
      -
 
 ``make check-depths`` builds the testbench again at ``QUEUE_DEPTH`` 1 and 3 and
-runs every run. A run that fails at one of these depths must be listed with its
-cause in ``tb/depth_misses``, and the check fails on any other failing run and
-on a listed run that passes.
+runs every run. A run that fails at one of these depths must stand with its
+cause in ``tb/pending`` under the key ``depths:DEPTH:RUN``, and the check fails
+on any other failing run and on a listed run that passes.
 
 The bank testbench is written from the Slice interface, section Bank partition
 interface, and drives the bank's ports alone. It keeps a model of every way
