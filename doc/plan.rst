@@ -684,6 +684,47 @@ one of the messages and one of the bank pipeline, check ownership, data, order
 and deadlock. Their results are listed in the Design review, section Protocol
 models.
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off's mutation draw leaves five survivors over both levels. Each was
+planted by hand and traced, and none changes a value at the ports that its
+bench drives, so no test of those ports can catch it.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - level
+     - mutant
+     - why the ports do not show it
+   * - bank
+     - the tag macro's clock inverted
+     - Every macro input comes from rising-edge registers, and the macro reads
+       a row before it writes it, so each access moves half a cycle with the
+       same values. Every bank output matched the design's at every edge of
+       all ten bank runs, at seeds 1, 2 and 3.
+   * - bank
+     - ``res_way`` of a retried lookup that hits
+     - The Slice interface leaves ``res_way`` undefined on a retry (section
+       Bank partition interface), and the mutant differs from the design only
+       there.
+   * - slice
+     - in bank NE, the corrector of data bit 51 of word 3 held off
+     - Error injection reaches only word 0 of each beat. Word 3 reads back with
+       a syndrome of zero or that of a poisoned word, neither of which selects
+       bit 51 with the mutant's bit 4 forced.
+   * - slice
+     - the release of fill-queue entry 1 of core 7 ignoring its pending evict
+     - An entry installs only after its evict is done, and only a new result,
+       which also ends the install, sets the evict again, so the removed term
+       is always zero when it is read.
+   * - slice
+     - in bank SE, lookups accepted before ``init_done``
+     - The spine takes no request and no fill until all four banks have
+       raised ``init_done``, so no lookup reaches a bank during its
+       invalidation walk.
+
 Status
 ------
 
