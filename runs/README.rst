@@ -23,7 +23,9 @@ run                     stage reached     WNS      TNS    hold              over
 ``signoff_clean``       both, from clean  +90.5    0      +8.3 (FF, flat)   12        0          as above
 ``slice_buffers``       sign-off groups   +66.3    0      +1.0 (FF)         12        0          126,828 um2 (76%)
 ``bank_eco``            ECO sign-off      +162.9   0      +8.3 (FF)         429       0          as the bank
-``release_1.0``         all four, release +80.4    0      +5.5 (FF)         0         0          8,494 um2 of cells
+``release_1.0_first``   all four, release +80.4    0      +5.5 (FF)         0         0          8,494 um2 of cells
+``release_1.0_second``  all four, release +80.4    0      +5.5 (FF)         0         0          as above
+``release_1.0``         all four, release +80.4    0      +5.5 (FF)         0         0          as above
 ======================  ================  =======  =====  ================  ========  =========  ==================
 
 The overflow column counts the tracks over the router's adjusted capacity at

@@ -24,7 +24,7 @@ tools in `tools/`.
 ## Targets and results
 
 Figures are from the release run `release_1.0`, `make release` in a clean
-clone of commit `93429bb`. Timing is signed off at SS with 5% OCV, and hold
+clone of commit `d14d5b4`. Timing is signed off at SS with 5% OCV, and hold
 also at FF. The ECO columns are the same design with the late change of the
 promotion rule in every bank.
 
@@ -46,7 +46,7 @@ promotion rule in every bank.
 | static IR drop, top | 1.8% | 0.81% | 0.81% |
 | scan | full scan, chains of about 500 | bank 6 x 450, spine 26 x 497, 50 chains at the slice | unchanged |
 | coverage | 90% lines and branches | slice 100% and 99.7%, bank 100% and 100% | |
-| mutants | 26 of 30, 14 of 20 | slice 28 and 16, bank 28 and 20 | |
+| mutants | 26 of 30, 14 of 20 | slice 29 and 18, bank 28 and 20 | slice 29 and 18, bank 28 and 20 |
 | bench at queue depths 1 and 3 | every run passes | 12 of 12 at each depth | |
 | changed instances of the ECO | at most 351 (3%) | | 109 counted, 112 with the reconnected spares |
 | cells, bank | at most 16,000 | 7,774 synthesized, 11,733 placed | 7,795, 11,740 |
@@ -60,17 +60,14 @@ the stated figures.
 
 ## Status
 
-Release 1.0 is commit `93429bb`. One `make release` from a clean clone
-rebuilt both levels and the ECO to GDS and views, ran the sign-off command
-with its release bars on `l3_bank`, `l3_bank_eco`, `l3_slice` and
-`l3_slice_eco`, and then every project check and spoiled-input case. `l3_bank`, `l3_bank_eco` and
-`l3_slice` gave SIGNOFF PASS under the release bars, and every project check
-and all ten spoiled-input cases passed. `l3_slice_eco` passed 30 checks and
-failed only its record check: the ECO's goal figure `top_changed_cells` (0 in
-that run) had no row in `runs/signoff.csv`, because the slice ECO's figures
-were recorded before that goal existed. The row needs one `--record` run, and
-the item stands in `tb/pending`. Release 1.0 is therefore not complete for
-the slice on the ECO bank, and that configuration is not signed off.
+Release 1.0 is commit `d14d5b4`. One `make release` from a clean clone
+(run `release_1.0`) rebuilt both levels and the ECO to GDS and views, ran the
+sign-off command with its release bars on `l3_bank`, `l3_bank_eco`, `l3_slice`
+and `l3_slice_eco`, and then every project check and spoiled-input case.
+All four gave SIGNOFF PASS under the release bars, every project check passed,
+and all ten spoiled-input cases failed as expected (`make signoff: all steps
+passed`). The run took about 115 minutes. The record of run `release_1.0` also gives
+the two earlier attempts and why each fell short.
 
 Closed: the specification and review tables, the protocol models, the RTL with
 the slice's bench and the bank's own bench, both levels and the ECO through
@@ -108,14 +105,15 @@ Open and noticed:
   banks' registers pull below the mean of the spine's registers (334.3 ps)
   from which the slice's port budgets are signed off.
 - Retried lookups can fill the in-flight table (three requesters at three, two
-  and three entries), which stops queue grants until a fill returns. No lookup
-  waits forever. No bench run drives that case (review row T8), nor the port
-  stall behind a requester whose share is held (T17).
+  and three entries), which stops queue grants until a fill returns, and a
+  requester at its share stops the request port once two of its flits wait.
+  No lookup waits forever, and the `retries` run drives both cases, but the
+  slice sets no bound on either wait.
 - The DRC deck judges a sample of each die's windows. The kit has no antenna
   rules and no LVS deck.
-- Two bank mutants survive: the tag macro's clock inverted, which moves each
-  access half a cycle with the same values, and the result way of a retried
-  write, which the interface leaves undefined.
+- Five mutants survive the sign-off's draw, two in the bank and three in the
+  slice. None changes a value at the ports that its bench drives, and the
+  Slice plan (section Surviving mutants) gives the reason for each.
 - The project's own drop check on the placed bank reads 0.64% and 0.65%
   against 0.7%. Sign-off on the final layout reads 0.37%.
 
@@ -125,8 +123,9 @@ Open and noticed:
 levels and the ECO from a clean checkout to GDS and views, runs the sign-off
 command on the two banks and then on the two slices, each pair side by side,
 and then the project's own checks and their spoiled-input cases, which the
-Project checks manual in `checks/` describes. It took about 110 minutes at the
-default 8 threads, and results repeat exactly only at the same thread count.
+Project checks manual in `checks/` describes. It took about 115 minutes at the
+default 8 threads and needs about 12 GB of free disk, and results repeat
+exactly only at the same thread count.
 Stages are stamped by the content of their inputs. `make handoff` writes the
 hand-off views of both levels and the ECO under `build/handoff`, as the
 integration notes describe. `make model` runs the protocol models (outside
