@@ -11,7 +11,8 @@ help:
 	@echo "bank: synth-bank ... place-bank clock-tree-bank global-route-bank detailed-route-bank final-bank gds-bank views-bank"
 	@echo "slice: synth-slice ... place-slice clock-tree-slice global-route-slice detailed-route-slice final-slice gds-slice views-slice"
 	@echo "handoff: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff"
-	@echo "checks: check-floorplan-bank check-floorplan-slice check-scan-bank check-scan-slice check-xprop check-vt check-flat-timing check-ir-bank check-ir-slice, and check-cases on spoiled inputs"
+	@echo "checks: check-floorplan-bank check-floorplan-slice check-scan-bank check-scan-slice check-xprop check-vt check-flat-timing check-ring-abutment check-coupling check-ir-bank check-ir-slice, and check-cases on spoiled inputs"
+	@echo "900 MHz grade: signoff-900 (release-900), and any target above with -900 appended, such as place-bank-900"
 	@echo "ci: the bank through placement, and the equivalence of its placed netlist"
 	@echo "model: the protocol models"
 
@@ -35,6 +36,7 @@ endef
 include tools/tools.mk
 include flow/l3_bank.mk
 include eco/eco.mk
+include flow/grade_900.mk
 -include flow/l3_slice.mk
 -include formal/model.mk
 -include checks/checks.mk
@@ -54,7 +56,8 @@ signoff_banks := signoff-bank signoff-bank-eco
 signoff_slices := signoff-slice signoff-slice-eco
 signoff_runs := $(signoff_banks) $(signoff_slices)
 signoff_checks := check-floorplan-bank check-floorplan-slice check-scan-bank check-scan-slice check-xprop check-vt \
-  check-flat-timing check-flat-timing-eco check-ir-bank check-ir-slice check-power-sources check-depths check-cases
+  check-flat-timing check-flat-timing-eco check-ring-abutment check-ring-abutment-eco check-coupling check-ir-bank \
+  check-ir-slice check-power-sources check-depths check-cases
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 # A release runs the same steps with the sign-off's release bars.

@@ -16,12 +16,19 @@ closed_files = $(call level_files,l3_bank,$(BANK_BUILD),l3_bank) $(call level_fi
 eco_files = $(if $(ECO_BANK_BUILD),$(call level_files,l3_bank,$(ECO_BANK_BUILD),eco/l3_bank)) \
   $(if $(ECO_SLICE_BUILD),$(call level_files,l3_slice,$(ECO_SLICE_BUILD),eco/l3_slice))
 
+# The 900 MHz grade's include sets GRADE_BANK_BUILD, GRADE_SLICE_BUILD and GRADE_CHECKS, and its
+# levels and flat reports go under grade_900 in the hand-off.
+grade_flat_reports = $(if $(GRADE_CHECKS),$(foreach run,$(flat_runs),$(GRADE_CHECKS)/flat/$(run).log:grade_900/reports/flat_timing_$(subst .,_,$(run)).rpt))
+grade_files = $(if $(GRADE_BANK_BUILD),$(call level_files,l3_bank,$(GRADE_BANK_BUILD),grade_900/l3_bank)) \
+  $(if $(GRADE_SLICE_BUILD),$(call level_files,l3_slice,$(GRADE_SLICE_BUILD),grade_900/l3_slice)) $(grade_flat_reports)
+
 # ECO inputs
 # The ECO include sets ECO_BANK_BUILD and ECO_SLICE_BUILD and adds the targets that build
 # their files to this rule, which has no recipe here so that a plain rule there can extend it.
 # With neither variable set the hand-off holds the closed design alone.
-.PHONY: handoff eco-handoff-inputs
+.PHONY: handoff eco-handoff-inputs grade-handoff-inputs
 eco-handoff-inputs:
+grade-handoff-inputs:
 
 # The bank's partition budgets are the clock and the port delays of the bank's own constraints,
 # taken from the constraints that its hand-off session wrote behind the tree. Their reference
@@ -29,7 +36,7 @@ eco-handoff-inputs:
 # mean arrival, as in the bank's sign-off.
 budget_commands = ^(current_design|create_clock|set_clock_uncertainty|set_propagated_clock|set_input_delay|set_output_delay)( |$$)
 
-handoff: gds-bank views-bank $(BANK_BUILD)/views_handoff.stamp gds-slice views-slice eco-handoff-inputs
+handoff: gds-bank views-bank $(BANK_BUILD)/views_handoff.stamp gds-slice views-slice eco-handoff-inputs grade-handoff-inputs
 	$(if $(strip $(HANDOFF)),,$(error HANDOFF is empty))
 	@missing=0; \
 	for pair in $(closed_files); do \
@@ -37,6 +44,9 @@ handoff: gds-bank views-bank $(BANK_BUILD)/views_handoff.stamp gds-slice views-s
 	done; \
 	for pair in $(eco_files); do \
 	  [ -s $${pair%%:*} ] || { echo "handoff: no ECO file $${pair%%:*} (ECO_BANK_BUILD=$(ECO_BANK_BUILD), ECO_SLICE_BUILD=$(ECO_SLICE_BUILD))"; missing=1; }; \
+	done; \
+	for pair in $(grade_files); do \
+	  [ -s $${pair%%:*} ] || { echo "handoff: no file of the 900 MHz grade $${pair%%:*}"; missing=1; }; \
 	done; \
 	test $$missing = 0
 
@@ -46,15 +56,20 @@ handoff: gds-bank views-bank $(BANK_BUILD)/views_handoff.stamp gds-slice views-s
 	    [ $${pair%%:*} -nt $$netlist ] || { echo "handoff: $${pair%%:*} is older than $$netlist, run make check-flat-timing"; exit 1; }; \
 	  done; \
 	done
+	@for pair in $(grade_flat_reports); do \
+	  for netlist in $(GRADE_BANK_BUILD)/6_final.v $(GRADE_SLICE_BUILD)/6_final.v; do \
+	    [ $${pair%%:*} -nt $$netlist ] || { echo "handoff: $${pair%%:*} is older than $$netlist, run make check-flat-timing-900"; exit 1; }; \
+	  done; \
+	done
 
 # copy into a fresh folder
 	rm -rf $(HANDOFF).new
-	@for pair in $(closed_files) $(eco_files); do \
+	@for pair in $(closed_files) $(eco_files) $(grade_files); do \
 	  mkdir -p $(HANDOFF).new/$$(dirname $${pair#*:}) && cp $${pair%%:*} $(HANDOFF).new/$${pair#*:} || exit 1; \
 	done
 
 # partition budgets of each bank
-	@for folder in l3_bank $(if $(ECO_BANK_BUILD),eco/l3_bank); do \
+	@for folder in l3_bank $(if $(ECO_BANK_BUILD),eco/l3_bank) $(if $(GRADE_BANK_BUILD),grade_900/l3_bank); do \
 	  grep -E '$(budget_commands)' $(HANDOFF).new/$$folder/l3_bank.sdc > $(HANDOFF).new/$$folder/l3_bank_budgets.sdc; \
 	  grep -q '^set_input_delay' $(HANDOFF).new/$$folder/l3_bank_budgets.sdc && \
 	  grep -q '^set_output_delay' $(HANDOFF).new/$$folder/l3_bank_budgets.sdc || \

@@ -3,14 +3,15 @@ BANK_FLOW := flow/l3_bank
 BANK_RTL ?= rtl/l3_pkg.sv rtl/l3_bank.sv rtl/l3_bank_control.sv rtl/l3_tag_array.sv rtl/l3_repl.sv \
   rtl/l3_data_array.sv rtl/l3_ecc_decode.sv rtl/l3_sram_tag.sv rtl/l3_sram_data.sv rtl/l3_sram_check.sv \
   rtl/l3_clock_gate.sv
-BANK_SDC_FILES := constraints/l3_bank.sdc constraints/l3_bank.func.sdc constraints/l3_bank.shift.sdc
+BANK_SDC_FILES ?= constraints/l3_bank.sdc $(BANK_SDC) constraints/l3_bank.shift.sdc
 
 # outline
 # The height holds three data macros of 84 um and is a multiple of 8.64 um. The width, a multiple
 # of 1.728 um, sets the starting utilization near 53%: 14,196 um2 of macros and about 1,620 um2
 # of cells with their scan flops and taps over 114.048 x 259.2 um.
 export BANK_BUILD
-export BANK_SDC := constraints/l3_bank.func.sdc
+export BANK_SDC ?= constraints/l3_bank.func.sdc
+export BANK_VIEWS_SDC ?= constraints/l3_bank.views.sdc
 export BANK_WIDTH ?= 114.048
 export BANK_HEIGHT ?= 259.2
 export BANK_REPL_PATH ?= u_repl
@@ -78,7 +79,7 @@ $(BANK_BUILD)/picture_final.stamp: $(BANK_BUILD)/6_final.stamp FORCE
 define bank_view
 views-bank: $$(BANK_BUILD)/views_$(1).stamp
 $$(BANK_BUILD)/views_$(1).stamp: $$(BANK_BUILD)/6_final.stamp FORCE
-	$$(call run_stage,views-$(1)-bank,$$@,$$(BANK_BUILD)/6_final.odb $$(BANK_FLOW)/libraries.tcl $$(BANK_FLOW)/views.tcl constraints/l3_bank.views.sdc $$(BANK_SDC_FILES) tools/layout_stage.tcl,$(1) $$(THREADS),$(2),BANK_VIEW_CORNER=$(1) $$(call layout,$$(BANK_FLOW)/views.tcl,$$(BANK_BUILD)/views_$(1).log) || { tail -30 $$(BANK_BUILD)/views_$(1).log; false; })
+	$$(call run_stage,views-$(1)-bank,$$@,$$(BANK_BUILD)/6_final.odb $$(BANK_FLOW)/libraries.tcl $$(BANK_FLOW)/views.tcl $$(BANK_VIEWS_SDC) $$(BANK_SDC_FILES) tools/layout_stage.tcl,$(1) $$(THREADS),$(2),BANK_VIEW_CORNER=$(1) $$(call layout,$$(BANK_FLOW)/views.tcl,$$(BANK_BUILD)/views_$(1).log) || { tail -30 $$(BANK_BUILD)/views_$(1).log; false; })
 endef
 $(eval $(call bank_view,slow,$(BANK_BUILD)/views/l3_bank_slow.lib))
 $(eval $(call bank_view,typical,$(BANK_BUILD)/views/l3_bank_typical.lib $(BANK_BUILD)/views/l3_bank.lef))

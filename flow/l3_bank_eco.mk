@@ -41,7 +41,7 @@ $(BANK_ECO_BUILD)/6_final_gds.stamp: $(BANK_ECO_BUILD)/6_final.stamp FORCE
 define bank_eco_view
 views-bank-eco: $$(BANK_ECO_BUILD)/views_$(1).stamp
 $$(BANK_ECO_BUILD)/views_$(1).stamp: $$(BANK_ECO_BUILD)/6_final.stamp FORCE
-	$$(call run_stage,views-$(1)-bank-eco,$$@,$$(BANK_ECO_BUILD)/6_final.odb $$(BANK_FLOW)/views.tcl constraints/l3_bank.views.sdc $$(BANK_ECO_LAYOUT_INPUTS),$(1) $$(BANK_ECO_THREADS),$(2),BANK_VIEW_CORNER=$(1) $$(call eco_layout,$$(BANK_FLOW)/views.tcl,$$(BANK_ECO_BUILD)/views_$(1).log) || { tail -30 $$(BANK_ECO_BUILD)/views_$(1).log; false; })
+	$$(call run_stage,views-$(1)-bank-eco,$$@,$$(BANK_ECO_BUILD)/6_final.odb $$(BANK_FLOW)/views.tcl $$(BANK_VIEWS_SDC) $$(BANK_ECO_LAYOUT_INPUTS),$(1) $$(BANK_ECO_THREADS),$(2),BANK_VIEW_CORNER=$(1) $$(call eco_layout,$$(BANK_FLOW)/views.tcl,$$(BANK_ECO_BUILD)/views_$(1).log) || { tail -30 $$(BANK_ECO_BUILD)/views_$(1).log; false; })
 endef
 $(eval $(call bank_eco_view,slow,$(BANK_ECO_BUILD)/views/l3_bank_slow.lib))
 $(eval $(call bank_eco_view,typical,$(BANK_ECO_BUILD)/views/l3_bank_typical.lib $(BANK_ECO_BUILD)/views/l3_bank.lef))

@@ -5,7 +5,7 @@ SLICE_RTL ?= rtl/l3_pkg.sv rtl/l3_clock_gate.sv rtl/l3_reset.sv rtl/l3_ring.sv r
   rtl/l3_write_buffer.sv rtl/l3_cfg.sv rtl/l3_counters.sv rtl/l3_queue.sv rtl/l3_fill_queue.sv \
   rtl/l3_miss_out.sv rtl/l3_fill_in.sv rtl/l3_arbiter.sv rtl/l3_ecc_encode.sv rtl/l3_rsp_out.sv \
   rtl/l3_wb_out.sv rtl/l3_inflight.sv rtl/l3_slice.sv
-SLICE_SDC_FILES := constraints/l3_slice.sdc constraints/l3_slice.func.sdc constraints/l3_slice.shift.sdc
+SLICE_SDC_FILES ?= constraints/l3_slice.sdc $(SLICE_SDC) constraints/l3_slice.shift.sdc
 
 # bank abstract
 # The slice places the bank by its LEF and times it by its Liberty views: the slow one up to
@@ -23,14 +23,21 @@ export BANK_GDS ?= $(BANK_BUILD)/6_final.gds
 # banks on the row and M6 grids.
 export SLICE_RESULTS := $(SLICE_BUILD)
 export SLICE_REPORTS := $(SLICE_BUILD)/reports
-export SLICE_SDC := constraints/l3_slice.func.sdc
+export SLICE_SDC ?= constraints/l3_slice.func.sdc
+export SLICE_VIEWS_SDC ?= constraints/l3_slice.views.sdc
 export SLICE_NETLIST ?= $(SLICE_BUILD)/1_synth.v
 export SPINE_WIDTH ?= 89.856
 export BANK_CHANNEL ?= 8.64
 
 export SPINE_SCAN_CHAINS ?= 26
 
-slice_settings = $(SPINE_WIDTH) $(BANK_CHANNEL) $(SPINE_SCAN_CHAINS) $(THREADS)
+# The 900 MHz grade repairs under the router's coupling-aware delays and clocks the request
+# gates later. Both are off in 1.0, whose settings word stays as it was.
+export SLICE_COUPLING_REPAIR ?= 0
+export SLICE_REQUEST_GATE_DELAY ?= 0
+slice_settings = $(strip $(SPINE_WIDTH) $(BANK_CHANNEL) $(SPINE_SCAN_CHAINS) $(THREADS) \
+  $(if $(filter-out 0,$(SLICE_COUPLING_REPAIR)),coupling-repair) \
+  $(if $(filter-out 0,$(SLICE_REQUEST_GATE_DELAY)),request-gate-delay-$(SLICE_REQUEST_GATE_DELAY)))
 
 .PHONY: synth-slice floorplan-slice power-slice pins-slice place-slice picture-slice clock-tree-slice \
   global-route-slice detailed-route-slice final-slice
@@ -96,7 +103,7 @@ $(SLICE_BUILD)/6_final_gds.stamp: $(SLICE_BUILD)/6_final.stamp FORCE
 define slice_view
 views-slice: $$(SLICE_BUILD)/views_$(1).stamp
 $$(SLICE_BUILD)/views_$(1).stamp: $$(SLICE_BUILD)/6_final.stamp FORCE
-	$$(call run_stage,views-$(1)-slice,$$@,$$(SLICE_BUILD)/6_final.odb $$(SLICE_FLOW)/views.tcl constraints/l3_slice.views.sdc $$(slice_views) $$(BANK_LIB_TYPICAL) $$(SLICE_SDC_FILES),$(1) $$(THREADS),$(2),SLICE_VIEW_CORNER=$(1) $$(call layout,$$(SLICE_FLOW)/views.tcl,$$(SLICE_BUILD)/views_$(1).log) || { tail -30 $$(SLICE_BUILD)/views_$(1).log; false; })
+	$$(call run_stage,views-$(1)-slice,$$@,$$(SLICE_BUILD)/6_final.odb $$(SLICE_FLOW)/views.tcl $$(SLICE_VIEWS_SDC) $$(slice_views) $$(BANK_LIB_TYPICAL) $$(SLICE_SDC_FILES),$(1) $$(THREADS),$(2),SLICE_VIEW_CORNER=$(1) $$(call layout,$$(SLICE_FLOW)/views.tcl,$$(SLICE_BUILD)/views_$(1).log) || { tail -30 $$(SLICE_BUILD)/views_$(1).log; false; })
 endef
 $(eval $(call slice_view,slow,$(SLICE_BUILD)/views/l3_slice_slow.lib))
 $(eval $(call slice_view,typical,$(SLICE_BUILD)/views/l3_slice_typical.lib $(SLICE_BUILD)/views/l3_slice.lef))

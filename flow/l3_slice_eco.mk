@@ -39,7 +39,7 @@ $(SLICE_ECO_BUILD)/6_final_gds.stamp: $(SLICE_ECO_BUILD)/6_final.stamp $(BANK_EC
 # hand-off views on the ECO bank
 # The slice's own view script, one session a corner and one for the parasitics and
 # constraints, each pointed at the ECO bank's Liberty of its corner.
-slice_eco_view_inputs = $(SLICE_ECO_BUILD)/6_final.odb $(SLICE_FLOW)/views.tcl constraints/l3_slice.views.sdc \
+slice_eco_view_inputs = $(SLICE_ECO_BUILD)/6_final.odb $(SLICE_FLOW)/views.tcl $(SLICE_VIEWS_SDC) \
   $(filter-out $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST),$(slice_views)) $(BANK_ECO_LEF) $(BANK_ECO_LIBS) $(SLICE_SDC_FILES)
 define slice_eco_view
 views-slice-eco: $$(SLICE_ECO_BUILD)/views_$(1).stamp
@@ -71,6 +71,15 @@ flat_eco_spef = $(call flat_eco_folders,$(call flat_spef,$$(1)))
 check-flat-timing-eco:
 	@$(MAKE) --no-print-directory check-flat-timing THREADS=$(SLICE_ECO_THREADS) CHECKS_BUILD=$(CHECKS_BUILD)/eco \
 	  FLAT_NETLISTS="$(SLICE_ECO_BUILD)/6_final.v $(BANK_ECO_BUILD)/6_final.v" 'flat_spef=$(flat_eco_spef)'
+
+# abutted ring segment of the ECO slice
+# The ECO keeps the top unchanged, so the check reads the ECO slice's netlist with the parasitics
+# of its own sign-off run and the ECO bank's views.
+.PHONY: check-ring-abutment-eco
+check-ring-abutment-eco:
+	@$(MAKE) --no-print-directory check-ring-abutment RING_NETLIST=$(SLICE_ECO_BUILD)/6_final.v \
+	  RING_SPEF_DIR=$(SIGNOFF_BUILD)/l3_slice_eco/parasitics RING_BANK_SLOW=$(word 1,$(BANK_ECO_LIBS)) \
+	  RING_BANK_FAST=$(word 3,$(BANK_ECO_LIBS)) RING_LOG_DIR=$(CHECKS_BUILD)/eco/ring
 
 # generated power sources
 # The ECO's configuration repeats the slice's bump points between the same markers, since a

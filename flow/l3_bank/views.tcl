@@ -7,7 +7,7 @@ read_db $build/6_final.odb
 # cells, since the model writer would count the clock port's driver into every arc and, with
 # several corners loaded, give every view the slow clock-to-output.
 set ::clock_tree_built 1
-read_sdc constraints/l3_bank.views.sdc
+read_sdc $::env(BANK_VIEWS_SDC)
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set views $build/views

@@ -12,6 +12,22 @@ source $platform/setRC.tcl
 detailed_route -output_drc $reports/5_3_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -verbose 1
 
+# coupling-aware repair on the routed layout
+# The grade repairs again on extracted wires under the coupling aim of the global route stage,
+# routing each round incrementally. The router's antenna check has no rules in this kit's LEF.
+if {$::env(SLICE_COUPLING_REPAIR)} {
+  set_signoff_parts -layout 0 -fitted_terms 0 -crosstalk_terms 1 -noise_cures 0
+  set_signoff_aim -coupling 2 -share 1 -early 1 -stacks 0 -ports 0 -pins 0
+  repair_routed_timing -skip_antennas -setup_margin 10 -hold_margin 5 \
+    -extract_args "-ext_model_file $platform/rcx_patterns.rules -exact"
+  puts "with coupling, after the routed repair"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  set_signoff_aim -off
+  set_signoff_parts -reset
+  set_signoff_parts -noise_cures 0
+}
+
 # The database and DEF are saved before extraction, which drops the router's
 # patches.
 save_stage 5_3_route

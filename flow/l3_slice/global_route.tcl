@@ -8,6 +8,22 @@ set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 source $platform/setRC.tcl
 
+# late request gates
+# In the 900 MHz grade the arbiter's grant reaches the enables of the four request gates late,
+# since each gate sits high in the tree and leads its own registers by some 160 ps. Buffers
+# ahead of each gate's clock pin give the enable that much more time, and the request
+# registers behind the gate, which drive the banks with over 100 ps to spare, take their clock
+# that much later.
+set gate_delay $::env(SLICE_REQUEST_GATE_DELAY)
+if {$gate_delay > 0} {
+  foreach pin [get_pins request*.gate.gate/CLK] {
+    for {set buffer 0} {$buffer < $gate_delay} {incr buffer} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name request_gate_delay
+    }
+  }
+  detailed_placement
+}
+
 # routing layers
 # The slice routes signals on M2 to M7, over the banks on M7 alone, and M8
 # and M9 carry only power. M1 is left to the cells' pins and the rails, and
@@ -28,6 +44,21 @@ foreach corner $slice_corners {
   report_checks -path_delay min -scenes $corner -format end -group_path_count 1
 }
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/5_2_setup_unrepaired.txt
+
+# coupling-aware repair
+# The 900 MHz grade repairs against the router's coupling-aware delays, the model by which the
+# project's coupling check times the final layout, with the router's own noise cures still off.
+# The aim is taken off before the database is saved, so that later stages and the views time
+# without it.
+set coupling_repair $::env(SLICE_COUPLING_REPAIR)
+if {$coupling_repair} {
+  set_signoff_parts -layout 0 -fitted_terms 0 -crosstalk_terms 1 -noise_cures 0
+  set_signoff_aim -coupling 2 -share 1 -early 1 -stacks 0 -ports 0 -pins 0
+  estimate_parasitics -global_routing
+  puts "with coupling, before repair"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 
 # timing repair on global routes
 global_route -start_incremental
@@ -54,6 +85,15 @@ repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis $::scan_enable [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
+if {$coupling_repair} {
+  estimate_parasitics -global_routing
+  puts "with coupling, after repair"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  set_signoff_aim -off
+  set_signoff_parts -reset
+  set_signoff_parts -noise_cures 0
+}
 check_placement -verbose
 global_connect
 check_constraints

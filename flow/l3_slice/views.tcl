@@ -26,7 +26,7 @@ if {$view eq "constraints"} {
 # without driving cells, since the model writer would count the clock port's
 # driver into every arc and, with several corners loaded, give every view the
 # slow clock-to-output.
-read_sdc constraints/l3_slice.views.sdc
+read_sdc $::env(SLICE_VIEWS_SDC)
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 write_timing_model -library_name l3_slice_$view $views/l3_slice_$view.lib

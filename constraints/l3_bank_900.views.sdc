@@ -1,0 +1,4 @@
+# Timing views are written without driving cells, because the timing-model writer counts the
+# clock port's driver into every arc and hides hold at the top.
+set port_drivers 0
+source [file join [file dirname [info script]] l3_bank_900.func.sdc]
