@@ -47,30 +47,41 @@ check-vt:
 # Each mode is timed in a session for each corner, setup and hold at the slow corner and hold at
 # the fast one, with the parasitics that sign-off extracted from each level's final layout.
 FLAT_NETLISTS = $(SLICE_BUILD)/6_final.v $(BANK_BUILD)/6_final.v
-flat_spef = top $(SIGNOFF_BUILD)/l3_slice/parasitics/$(1).spef \
-  $(foreach bank,u_bank_nw u_bank_ne u_bank_sw u_bank_se,$(bank) $(SIGNOFF_BUILD)/l3_bank/parasitics/$(1).spef)
+SLICE_SIGNOFF ?= l3_slice
+BANK_SIGNOFF ?= l3_bank
+flat_spef = top $(SIGNOFF_BUILD)/$(SLICE_SIGNOFF)/parasitics/$(1).spef \
+  $(foreach bank,u_bank_nw u_bank_ne u_bank_sw u_bank_se,$(bank) $(SIGNOFF_BUILD)/$(BANK_SIGNOFF)/parasitics/$(1).spef)
 check-flat-timing:
 	@mkdir -p $(CHECKS_BUILD)/flat
 	@status=0; for run in func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF; do \
 	  IFS=: read mode corner tag <<< "$$run"; \
-	  FLAT_TOP=l3_slice FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_NETLISTS="$(FLAT_NETLISTS)" \
+	  FLAT_TOP=l3_slice FLAT_FUNC_SDC=$(SLICE_SDC) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_NETLISTS="$(FLAT_NETLISTS)" \
 	  FLAT_SPEF="$(call flat_spef,$$tag)" $(CHECK_LAYOUT) -log $(CHECKS_BUILD)/flat/$$mode.$$corner.log \
 	  checks/flat_timing.tcl > /dev/null || status=1; \
 	  grep -hE 'worst slack|^Error|^unannotated drivers' $(CHECKS_BUILD)/flat/$$mode.$$corner.log; \
 	done; test $$status = 0
 
 # static drop against each level's share
-# This is a stand-in on the placed database, ahead of the sign-off drop on the final layout.
-# The slice's run takes the bank's power from the bank's run.
-BANK_POWER_FILE = $(CHECKS_BUILD)/ir/bank_power_w
+# A stand-in for the sign-off drop, on each level's final layout at the slow corner with the
+# timer's default activity. The limits file gives the share, and the bank's also each macro's
+# power. The slice's run takes the bank's power from the bank's run and is fed at the bumps that
+# its power stage lists.
+IR_BANK_DATABASE ?= $(BANK_BUILD)/6_final.odb
+IR_SLICE_DATABASE ?= $(SLICE_BUILD)/6_final.odb
+IR_LIMITS ?= $(or $(BANK_LIMITS),signoff/l3_bank.limits.toml)
+IR_SLICE_LIMITS ?= $(or $(SLICE_LIMITS),signoff/l3_slice.limits.toml)
+IR_SLICE_SOURCES ?= $(SLICE_SOURCES)
+BANK_POWER_FILE ?= $(CHECKS_BUILD)/ir/bank_power_w
 check-ir-bank:
 	@mkdir -p $(CHECKS_BUILD)/ir
-	IR_LEVEL=bank IR_DATABASE=$(BANK_PLACED) IR_LIMIT=0.7 IR_BANK_POWER=$(BANK_POWER_FILE) \
+	IR_LEVEL=bank IR_DATABASE=$(IR_BANK_DATABASE) IR_LIMITS=$(IR_LIMITS) IR_CONSTRAINTS=$(BANK_SDC) \
+	  IR_BANK_POWER=$(BANK_POWER_FILE) IR_FOLDER=$(CHECKS_BUILD)/ir \
 	  $(call check_layout,checks/ir_drop.tcl,$(CHECKS_BUILD)/ir/bank.log)
 
 check-ir-slice:
 	@mkdir -p $(CHECKS_BUILD)/ir
-	IR_LEVEL=slice IR_DATABASE=$(SLICE_PLACED) IR_LIMIT=1.8 IR_BANK_POWER=$(BANK_POWER_FILE) \
+	IR_LEVEL=slice IR_DATABASE=$(IR_SLICE_DATABASE) IR_LIMITS=$(IR_SLICE_LIMITS) IR_CONSTRAINTS=$(SLICE_SDC) \
+	  IR_BANK_POWER=$(BANK_POWER_FILE) IR_SOURCES=$(IR_SLICE_SOURCES) IR_FOLDER=$(CHECKS_BUILD)/ir \
 	  $(call check_layout,checks/ir_drop.tcl,$(CHECKS_BUILD)/ir/slice.log)
 
 # bad-input cases
@@ -78,7 +89,8 @@ check-ir-slice:
 # its file from tests/cases, and runs the check's own target on it, with the check's output kept
 # beside the copy. A case passes only when the check fails with the message named for it.
 CASES_BUILD = $(CHECKS_BUILD)/cases
-CASES = floorplan-bank floorplan-slice scan-bank scan-slice xprop vt flat-timing ir-bank ir-slice power-sources
+CASES = floorplan-bank floorplan-slice scan-bank scan-slice xprop vt flat-timing ir-bank ir-slice power-sources \
+  ring-abutment coupling
 
 .PHONY: check-cases $(addprefix check-case-,$(CASES))
 check-cases:
@@ -146,14 +158,15 @@ check-case-flat-timing:
 	@$(call case_check,flat-timing,check-flat-timing SIGNOFF_BUILD=$(flat_case),no parasitics on [0-9]+ loaded nets)
 
 # static drop
+# The bank's case writes its power beside its copy, so that the slice's run never reads it.
 check-case-ir-bank:
-	@$(call case_input,ir-bank,$(call edited_database,tests/cases/ir_straps_thinned.tcl,$(BANK_PLACED),$(CASES_BUILD)/ir-bank/l3_bank.odb,CASE_LAYER=M5))
-	@$(call case_check,ir-bank,check-ir-bank BANK_PLACED=$(CASES_BUILD)/ir-bank/l3_bank.odb,static drop over [0-9.]+% on [0-9]+ rails)
+	@$(call case_input,ir-bank,$(call edited_database,tests/cases/ir_straps_thinned.tcl,$(IR_BANK_DATABASE),$(CASES_BUILD)/ir-bank/l3_bank.odb,CASE_LAYER=M5))
+	@$(call case_check,ir-bank,check-ir-bank IR_BANK_DATABASE=$(CASES_BUILD)/ir-bank/l3_bank.odb BANK_POWER_FILE=$(CASES_BUILD)/ir-bank/bank_power_w,static drop over [0-9.]+% on [0-9]+ rails)
 
 # The slice's case takes the bank's power from the real bank check, as the real slice check does.
 check-case-ir-slice:
-	@$(call case_input,ir-slice,$(call present,$(BANK_POWER_FILE)) && $(call edited_database,tests/cases/ir_straps_thinned.tcl,$(SLICE_PLACED),$(CASES_BUILD)/ir-slice/l3_slice.odb,CASE_LAYER=M7))
-	@$(call case_check,ir-slice,check-ir-slice SLICE_PLACED=$(CASES_BUILD)/ir-slice/l3_slice.odb BANK_POWER_FILE=$(BANK_POWER_FILE),static drop over [0-9.]+% on [0-9]+ rails)
+	@$(call case_input,ir-slice,$(call present,$(BANK_POWER_FILE)) && $(call edited_database,tests/cases/ir_straps_thinned.tcl,$(IR_SLICE_DATABASE),$(CASES_BUILD)/ir-slice/l3_slice.odb,CASE_LAYER=M7))
+	@$(call case_check,ir-slice,check-ir-slice IR_SLICE_DATABASE=$(CASES_BUILD)/ir-slice/l3_slice.odb BANK_POWER_FILE=$(BANK_POWER_FILE),static drop over [0-9.]+% on [0-9]+ rails)
 
 # generated power sources
 # The slice's sign-off configuration carries the bump points that its power stage writes. The
@@ -184,3 +197,6 @@ update-power-sources:
 check-case-power-sources:
 	@$(call case_input,power-sources,$(call edited_copy,tests/cases/power_sources_point_moved.sed,$(SLICE_CONFIG),$(CASES_BUILD)/power-sources/l3_slice.toml))
 	@$(call case_check,power-sources,check-power-sources SLICE_CONFIG=$(CASES_BUILD)/power-sources/l3_slice.toml,[0-9]+ lines of [^ ]+ differ from the power stage.s list)
+
+include checks/ring.mk
+include checks/coupling.mk

@@ -48,7 +48,11 @@ dict for {path spef} $::env(FLAT_SPEF) {
 # The slice's SDC has no macro, so the bank's derate of the typical-only macro views is
 # repeated here for the macros inside the banks.
 set ::clock_tree_built 1
-read_sdc constraints/$top.$mode.sdc
+set constraints constraints/$top.$mode.sdc
+if {$mode eq "func"} {
+  set constraints $::env(FLAT_FUNC_SDC)
+}
+read_sdc $constraints
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram_256x64}]
 set_propagated_clock [all_clocks]
