@@ -37,6 +37,7 @@ include tools/tools.mk
 include flow/l3_bank.mk
 include eco/eco.mk
 include flow/grade_900.mk
+include tools/retime.mk
 -include flow/l3_slice.mk
 -include formal/model.mk
 -include checks/checks.mk
