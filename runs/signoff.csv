@@ -11,6 +11,18 @@ l3_bank,setup_slack_ns,0.165526
 l3_bank,synth_cells,7774
 l3_bank,timed_endpoints,14522
 l3_bank,wire_length_um,305405
+l3_bank_900,cell_area_um2,2018.11
+l3_bank_900,core_area_um2,12835.1
+l3_bank_900,die_area_um2,29561.2
+l3_bank_900,excepted_endpoints,0
+l3_bank_900,exceptions,1
+l3_bank_900,hold_slack_ns,0.009502
+l3_bank_900,period_ns,1.111
+l3_bank_900,power_mw,88.9439
+l3_bank_900,setup_slack_ns,0.040245
+l3_bank_900,synth_cells,8028
+l3_bank_900,timed_endpoints,14522
+l3_bank_900,wire_length_um,299188
 l3_bank_eco,cell_area_um2,1946.87
 l3_bank_eco,core_area_um2,12835.1
 l3_bank_eco,die_area_um2,29561.2
@@ -40,6 +52,22 @@ l3_slice,setup_slack_ns,0.080374
 l3_slice,synth_cells,32974
 l3_slice,timed_endpoints,56434
 l3_slice,wire_length_um,1.05417e+06
+l3_slice_900,bench_hit_bits_per_cycle,256
+l3_slice_900,bench_hit_latency_cycles,9
+l3_slice_900,bench_one_core_bits_per_cycle,256
+l3_slice_900,bench_ring_latency_cycles,2
+l3_slice_900,cell_area_um2,8878.32
+l3_slice_900,core_area_um2,167573
+l3_slice_900,die_area_um2,167573
+l3_slice_900,excepted_endpoints,0
+l3_slice_900,exceptions,1
+l3_slice_900,hold_slack_ns,0.009089
+l3_slice_900,period_ns,1.111
+l3_slice_900,power_mw,374.564
+l3_slice_900,setup_slack_ns,0.072837
+l3_slice_900,synth_cells,33087
+l3_slice_900,timed_endpoints,56434
+l3_slice_900,wire_length_um,1.05958e+06
 l3_slice_eco,bench_hit_bits_per_cycle,256
 l3_slice_eco,bench_hit_latency_cycles,9
 l3_slice_eco,bench_one_core_bits_per_cycle,256
