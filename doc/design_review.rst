@@ -3,7 +3,8 @@ Design review
 
 The slice plan was reviewed against the requirements before design work, and
 each fault below was shown with a concrete failing case. A second review of the
-interface rules followed, and a third review took the in-flight table. Every
+interface rules followed, a third review took the in-flight table, and a
+fourth took the 900 MHz grade. Every
 fix is in the Slice interface or the Slice plan, and no requirement was eased. Bench runs are named by the ``+test=``
 argument of the slice testbench.
 
@@ -374,6 +375,98 @@ the Slice interface.
      - none
      - 32,890 cells at ``QUEUE_DEPTH`` 2 (Slice plan, section Status).
      - trial synthesis
+
+900 MHz grade review
+--------------------
+
+The Slice plan's section 900 MHz grade was reviewed from the requirements and
+the plan alone, by reading, before any layout of the grade. Each finding was
+worked as a concrete case and the plan was changed as stated. No requirement
+was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The first draft scaled the port budgets with the period to 498, 444
+       and 391 ps. The delays outside the slice are mostly wire and do not
+       shrink, so a slice signed off against 498 ps could arrive 62 ps late
+       in the chip, and ``miss_ready`` into ``u_miss_out`` would sit near
+       -59 ps rather than near zero.
+     - serious
+     - The grade keeps the budgets of 560, 440 and 500 ps, and the slice gives
+       up the whole 139 ps inside. The grade's limits hold the unscaled
+       budgets.
+     - sign-off of ``l3_slice_900``, slack on every port class
+   * - G2
+     - Stage 2 to ``ring_out`` in one slice and ``ring_in`` to stage 1 in the
+       next are halves of one path, and each slice is signed off with 440 ps
+       given to its neighbour. Two halves of 560 ps each pass alone and need
+       1,120 ps together, against 1,073 ps at 900 MHz and 1,212 ps at
+       800 MHz. Hold across the abutment is not seen either.
+     - serious
+     - The project times the slice's own ``ring_out`` into its own
+       ``ring_in`` as if abutted, setup at SS and hold at FF, on both grades.
+     - ``check-ring-abutment`` on ``l3_slice``, ``l3_slice_eco`` and
+       ``l3_slice_900``, and its spoiled-input case
+   * - G3
+     - With the grade folded into the one sign-off target, any open item of
+       the grade failed ``make signoff``, and release 1.0 would read as not
+       signed off although none of its databases changed.
+     - serious
+     - The grade has its own target, its own rows in the open list and its
+       own column in the README. The 1.0 configurations keep their target and
+       their recorded figures.
+     - ``make signoff`` and ``make signoff-900`` from one clean checkout
+   * - G4
+     - A pipeline stage between E2 and E10 stretches the response credit loop
+       from 10 to 11 cycles, and with the 10-beat response FIFO hits fall to
+       232.7 bits a cycle.
+     - minor
+     - A pipeline change is the last lever. One between E2 and E10 comes with
+       a deeper response FIFO, shifted reservations and a review of its own.
+     - ``+test=workload`` and ``+test=one_core`` on the grade
+   * - G5
+     - Coupling had no bar, so a slowdown on the spine's dense buses would
+       show only after sign-off, which has no crosstalk analysis.
+     - minor
+     - The grade's final layout is timed with the router's coupling-aware
+       delays as a project check, which fails below zero setup slack at SS or
+       hold slack at FF. The released slice is timed too, and a failure there
+       is an open item of release 1.0.
+     - ``check-coupling`` on ``l3_slice`` and ``l3_slice_900``, and its
+       spoiled-input case
+   * - G6
+     - With macro power at 9/8 and the same bumps, IR passes only if the
+       released drops were at most 0.62% in the bank and 1.6% at the top. The
+       project's own drop check read 0.64% and 0.65% on the placed bank,
+       which scales to about 0.72%, over the bank's 0.7%, while sign-off read
+       0.37%.
+     - minor
+     - The two analyses are reconciled (database, source points, power)
+       before the grade relies on either, and the own check takes each
+       configuration's macro figures from its limits.
+     - sign-off ``ir`` and ``check-ir-bank`` and ``check-ir-slice`` on both
+       grade configurations
+   * - G7
+     - The first draft judged the grade by one port path. Register-to-register
+       and spine-to-bank paths lose the whole 139 ps too, so any top path
+       between +80 and +139 ps at 800 MHz goes negative.
+     - minor
+     - The 1.0 databases are timed again under the grade's constraints before
+       the levers are ranked.
+     - run ``grade_900_retime``, slack by path class
+
+The review also recomputed figures that hold: the replacement loop at about
++50.7 ps at 1.111 ns, the bank's port path under its 0.80 ns budget at about
++26.5 ps, scan shift unaffected at 10 ns, hold independent of the period, the
+hit latency of 9 cycles, and 28.8 GB/s.
 
 Protocol models
 ---------------

@@ -504,8 +504,9 @@ in normal operation.
 Hand-off views
 --------------
 
-``make handoff`` writes the final databases and views of both levels, and those
-of the ECO bank and the slice on it, into ``build/handoff``, or into the folder
+``make handoff`` writes the final databases and views of both levels, those
+of the ECO bank and the slice on it, and those of the 900 MHz grade into
+``build/handoff``, or into the folder
 that ``HANDOFF`` names. It lists every file with its SHA-256 checksum in
 ``contents.sha256``. It stops if a file is missing or if a flat timing report
 is older than either level's final netlist.
@@ -543,6 +544,10 @@ is older than either level's final netlist.
    * - ``eco/l3_bank/*``, ``eco/l3_slice/*``
      - the same files for the ECO bank and the slice on it, the budgets
        included (section ECO bank)
+   * - ``grade_900/l3_bank/*``, ``grade_900/l3_slice/*``,
+       ``grade_900/reports/*``
+     - the same files for the 900 MHz grade, its bank's budgets and its flat
+       timing reports (section 900 MHz grade)
 
 The ``shift`` constraints differ from the ``func`` ones only by the period of
 10 ns and by ``scan_en`` held high.
@@ -589,6 +594,94 @@ pins. Its GDS merges the ECO bank's layout, and its timing views and
 constraints rest on the ECO bank's Liberty views. The hand-off holds both under
 ``eco/l3_bank`` and ``eco/l3_slice``. The flat timing reports in the hand-off
 are those of the closed design alone.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade is the same block at a ``func`` period of 1.111 ns, with the
+late change of the promotion rule in every bank. Its bank and slice keep the
+outlines, pin names, sides and positions, the ring's x positions, the four bank
+placements and the bump plan of release 1.0, so a grade slice takes a 1.0
+slice's place and abuts either grade. Everything drawn inside is new: the
+netlists, databases, GDS, timing views and parasitics of both levels differ
+from 1.0's.
+
+Port budgets and partition budgets keep their picoseconds (sections Port
+budgets and Bank partition budgets), now against 1.111 ns. The chip must meet
+the same external delays at the grade's period, and the bank keeps 800 ps in
+and out, which leaves it 273 ps from pin to register after the setup
+uncertainty. The sign-off's limit on a port register's distance from the mean
+arrival is 5% of the period, 55.6 ps.
+
+.. list-table:: Clock at the registers of the grade in run grade_900
+   :header-rows: 1
+   :widths: 18 12 24 24 22
+
+   * - block
+     - corner
+     - mean arrival at its registers
+     - port registers, worst distance from the mean
+     - clock slew, worst at a register
+   * - ``l3_slice``
+     - SS
+     - 497.6 ps
+     - 45.7 ps
+     -
+   * - ``l3_slice``
+     - TT
+     - 383.0 ps
+     - 34.2 ps
+     - 35.9 ps
+   * - ``l3_slice``
+     - FF
+     - 317.1 ps
+     - 28.6 ps
+     -
+   * - ``l3_bank``
+     - SS
+     - 206.3 ps
+     - 12.1 ps
+     -
+   * - ``l3_bank``
+     - TT
+     - 151.8 ps
+     - 8.1 ps
+     - 41.2 ps
+   * - ``l3_bank``
+     - FF
+     - 121.3 ps
+     - 7.8 ps
+     -
+
+The slice's mean arrival is about 31 ps earlier than in 1.0 at SS, so the chip
+tree balances the grade's slice to its own views. The four request gates of the
+spine, which clock the registers that drive each bank's ``lk_`` ports, take
+their clock through two buffers ahead of the gate, so those registers are
+clocked later than their neighbours. The grade's Liberty views include this.
+
+.. list-table:: Power and drop of the grade in run grade_900
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``l3_bank_900``
+     - ``l3_slice_900``
+   * - power at TT on the workload
+     - 88.9 mW
+     - 374.6 mW, each bank at 88.9 mW
+   * - accessed macro power
+     - 5.63 mW (256x128), 3.38 mW (256x64 and 64x256)
+     -
+   * - static drop, VDD and VSS
+     - 0.54% and 0.55% (limit 0.7%)
+     - 0.90% and 0.83% (limit 1.8%)
+
+Across an abutment the ring has 359.5 ps of setup slack at SS and 143.8 ps of
+hold slack at FF between two grade slices, timed by the project's ring check.
+The grade's final slice also meets setup and hold with the router's
+coupling-aware delays, by +10.6 ps and +9.8 ps. Its hand-off files lie under
+``grade_900`` with the names of the 1.0 files, the bank's budgets and the
+flat timing reports included.
 
 Estimates
 ---------

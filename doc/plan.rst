@@ -480,6 +480,103 @@ instances changed. The plan prepares it three ways.
 - The loop paths keep at least 10% of the period (125 ps) as slack. At about
   780 ps (est.) they have about 430 ps.
 
+900 MHz grade
+-------------
+
+After release 1.0 the same block is built as a faster grade at 900 MHz
+(1.111 ns). The grade implements the production function, the frozen RTL with
+the late change, from the same patched sources that the ECO builds, as a new
+layout of both levels. Its configurations are ``l3_bank_900`` and
+``l3_slice_900``, and ``make signoff-900`` signs it off beside release 1.0,
+whose configurations, target and recorded figures stay as they were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.0
+     - 900 MHz grade
+   * - configurations
+     - ``l3_bank``, ``l3_bank_eco``, ``l3_slice``, ``l3_slice_eco``
+     - ``l3_bank_900``, ``l3_slice_900``
+   * - function
+     - frozen RTL, and the late change as an ECO
+     - frozen RTL with the late change
+   * - ``func`` period
+     - 1.25 ns
+     - 1.111 ns
+   * - ``shift`` period
+     - 10 ns
+     - 10 ns
+   * - port budgets, north, ring, south and ``rst_n``
+     - 560, 440, 500 and 500 ps
+     - 560, 440, 500 and 500 ps
+   * - the bank's own port budget
+     - 800 ps in and out
+     - 800 ps in and out
+   * - accessed 256x128 macro
+     - 5 mW
+     - 5.63 mW
+   * - accessed 256x64 or 64x256 macro
+     - 3 mW
+     - 3.38 mW
+   * - hit throughput
+     - 256 bits a cycle, 25.6 GB/s
+     - 256 bits a cycle, 28.8 GB/s
+
+The port budgets keep their picoseconds, since the mesh stop is far and the
+memory side's delay is mostly wire, which does not shrink with the period. The
+slice therefore gives up the whole 139 ps inside: 513 ps remain from a north
+port to its register, 573 ps on the south edge and 633 ps on the ring.
+Everything else stays as released: the outlines, pin sides and positions, the
+ring's x positions, the four bank placements and orientations, the bump plan,
+the macros, ``QUEUE_DEPTH`` 2, the corners, 5% OCV, 38 ps and 8 ps of
+uncertainty, the IR shares, the layers, SLVT at most 35%, the hit latency of at
+most 10 cycles and the ring's exactly 2. Each macro's access power scales by
+9/8.
+
+Levers
+~~~~~~
+
+The released databases were first timed again under the grade's constraints
+(run ``grade_900_retime``). Every setup slack falls by 139 ps. The bank meets
+the grade as laid out, with +26.7 ps on its input ports, and the slice misses
+by 60.6 ps at 550 endpoints, almost all register paths in the spine. The
+levers were ranked from that spread.
+
+#. Vt and drive. Swapping 1,009 cells on the failing paths to SLVT of the same
+   footprint leaves 9 of the 550 failing, so the flow's own repair at the new
+   period is the first lever, on a new layout of each level.
+#. The clock of the request gates. Each of the four ``request`` gates sits high
+   in the tree and leads its registers by about 160 ps, so the arbiter's grant
+   reaches its enable late. The request registers drive the banks with over
+   100 ps to spare, so the gates' clock may come later.
+#. Placement of units at their ports, worth about 6 ps on the failing paths.
+#. The bank's budget split. No failing path depends on it, and the bank keeps
+   800 ps in and out. The spine uses up to 770.5 ps of an input budget, so
+   750 ps would leave a spine path short.
+#. A pipeline change only where a path cannot close otherwise. A stage between
+   E2 and E10 would lengthen the response credit loop and needs a deeper
+   response FIFO, shifted reservations and a review of its own.
+
+Coupling and the ring
+~~~~~~~~~~~~~~~~~~~~~
+
+Coupling is a larger share of a shorter period, and the top runs with the
+router's own noise cures off, since they buffered every long net of the spine
+whether its timing needed it or not. The grade's
+slice is instead repaired against the router's coupling-aware delays, at global
+routing and again on the routed layout, so that only paths that fail under
+coupling are sized or buffered. The project's coupling check then times the
+final layout of both grades with the same model.
+
+The ring between two abutted slices is one path of this design's own halves,
+stage 2 to ``ring_out`` in one slice and ``ring_in`` to stage 1 in the next.
+Both must fit in one period less the setup uncertainty, 1,073 ps at 900 MHz,
+and hold at FF, which no single slice's sign-off sees. The project's ring check
+times that path on both grades.
+
 Derived sizes and margins
 -------------------------
 

@@ -19,8 +19,8 @@ The bank closed as it stood, with +43.0 ps of setup at global routing against
 +160.8 ps at 800 MHz. Its worst path is an input port with hold buffers, as in
 the re-timing. The slice closed too, +54.7 ps after detailed routing against
 +72.6 ps in 1.0, and a quick sign-off of its timing passed. A new layout at the
-period did what the re-timing's Vt trial foretold, with SLVT at 19.0% of the
-slice's cells.
+period did what the re-timing's Vt trial foretold, with SLVT at 10.4% of the
+slice's 49,539 cells against 1.9% in 1.0.
 
 The coupling check then failed the slice by far. With the router's
 coupling-aware delays the worst setup at SS fell from +54.4 to -318.4 ps at
@@ -52,6 +52,31 @@ under coupling are sized or buffered.
   the launching register's. The request registers behind the gate drive the
   banks, which had +112.6 ps to spare in the re-timing. Two buffers ahead of
   each of the four gates' clock pins give the enables about 40 ps more.
+
+The repairs under coupling changed more cells than the plain repair did, but
+far fewer than the router's noise cures of 1.0, which had buffered about 12,300
+nets regardless of timing.
+
+=====================================  ==============  =====================
+slice, repairs after the clock tree    plain (first)   under coupling (final)
+=====================================  ==============  =====================
+buffers, global routing                0               2,558
+cells resized, global routing          5,055           17,646
+hold buffers, global routing           1,577           5,441
+cells resized, routed repair           none            33
+hold buffers, routed repair            none            251
+request gate buffers                   none            8
+cells placed                           49,539          54,003
+SLVT share                             10.4%           19.0%
+=====================================  ==============  =====================
+
+In the first layout the nets that coupling slowed most were the read return
+bus, ``return_data`` into ``u_rsp_out.rsp_data``, each stage with about 14 of
+its 17.5 fF coupled to its neighbouring bits on M5 and M7 and up to 122 ps
+later, and the write bus out of ``wr_data`` into the banks. In the final
+layout those paths meet with coupling. The nets that coupling still slows most
+are the request registers' outputs into the banks' ``lk_`` pins, up to 154 ps
+later, on paths that the later request clock leaves room for.
 
 Spacing rules on the write and read buses were the other cure considered. The
 spine's M5 and M7 run near 80% full across its cut, and the repairs above
