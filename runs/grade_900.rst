@@ -120,20 +120,20 @@ bank's run, with each bank at the 88.9 mW that the bank's run measured.
     l3_slice_900 drop/VDD: 0.90257 % (at most 1.8)
     l3_bank_900 drop/VSS: 0.55343 % (at most 0.7)
 
-==============================  ==============  ==============  ===============  ===============
-figure                          ``l3_bank``     ``l3_bank_900`` ``l3_slice``     ``l3_slice_900``
-==============================  ==============  ==============  ===============  ===============
-period                          1.25 ns         1.111 ns        1.25 ns          1.111 ns
-setup slack at SS               +165.5 ps       +40.2 ps        +80.4 ps         +72.8 ps
-hold slack at FF                +8.3 ps         +9.5 ps         +5.5 ps          +9.1 ps
-port register skew at SS        22.0 ps         12.1 ps         31.1 ps          45.7 ps
-port skew limit                 62.5 ps         55.6 ps         62.5 ps          55.6 ps
-static drop, worst rail         0.37%           0.55%           0.81%            0.90%
-power at TT, workload           79.1 mW        88.9 mW         332.4 mW         374.6 mW
-cells synthesized               7,774           8,028           32,974           33,087
-SLVT share (``check-vt``)       9.9%            14.7%           1.9%             19.0%
-mutants caught, all / control   28 / 20         28 / 20         29 / 18          29 / 18
-==============================  ==============  ==============  ===============  ===============
+=============================  ===========  ===============  ============  ================
+figure                         ``l3_bank``  ``l3_bank_900``  ``l3_slice``  ``l3_slice_900``
+=============================  ===========  ===============  ============  ================
+period                         1.25 ns      1.111 ns         1.25 ns       1.111 ns
+setup slack at SS              +165.5 ps    +40.2 ps         +80.4 ps      +72.8 ps
+hold slack at FF               +8.3 ps      +9.5 ps          +5.5 ps       +9.1 ps
+port register skew at SS       22.0 ps      12.1 ps          31.1 ps       45.7 ps
+port skew limit                62.5 ps      55.6 ps          62.5 ps       55.6 ps
+static drop, worst rail        0.37%        0.55%            0.81%         0.90%
+power at TT, workload          79.1 mW      88.9 mW          332.4 mW      374.6 mW
+cells synthesized              7,774        8,028            32,974        33,087
+SLVT share (``check-vt``)      9.9%         14.7%            1.9%          19.0%
+mutants caught, all / control  28 / 20      28 / 20          29 / 18       29 / 18
+=============================  ===========  ===============  ============  ================
 
 The 1.0 columns are those of run ``release_1.0``. The bank's worst setup path
 is an input port under the bank's own 800 ps budget, as in the re-timing
