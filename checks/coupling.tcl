@@ -1,4 +1,5 @@
 set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] .. tools router.tcl]
 set library $platform/lib/NLDM
 set database $::env(COUPLING_DATABASE)
 set views $::env(COUPLING_BANK_VIEWS)
@@ -30,25 +31,21 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $views/l3_bank_$corner.lib
 
 # final layout and constraints
-# The database keeps the aim and parts of the stage that wrote it, so both are cleared before
+# The database keeps the timing settings of the stage that wrote it, so they are cleared before
 # the first figure. The port delays count from the mean clock arrival of the built tree.
 read_db $database
-set_signoff_aim -off
-set_signoff_parts -reset
+plain_timing
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # parasitics with couplings
-# -pairs keeps each coupling by its pair of nets for report_net_couplings, which names the
-# aggressors. The aim's timing takes each net's coupled share with or without it.
+# Couplings are kept by their pair of nets, which names the aggressors. The coupling-aware
+# timing takes each net's coupled share with or without the pairs.
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing -pairs
-with_output_to_variable sums {report_net_couplings -digits 1}
-if {![regexp {(\d+) of (\d+) nets have their couplings listed, (\d+) in all} $sums -> listed nets pairs] ||
-    ![regexp {Wires have ([0-9.]+) fF, coupled ([0-9.]+)} $sums -> wire coupled]} {
-  error "unread coupling sums: [string trim $sums]"
-}
+extract_for_timing $platform/rcx_patterns.rules -pairs
+set sums [coupling_sums]
+dict with sums {}
 if {$listed != $nets || $pairs == 0} {
   error "couplings listed on $listed of $nets nets, $pairs pairs"
 }
@@ -112,20 +109,20 @@ set plain_failing [sta::endpoint_violation_count $check]
 set plain_stages [stage_delays]
 
 # coupling-aware timing
-# The aim's -coupling 2 counts coupling as sign-off finds it. A late edge is put off by the share
-# of its net's wire capacitance that couples to other nets, weighed by the neighbours whose
-# timing windows meet the edge. An early edge comes sooner by that share, the input's slew and
-# the driving gate. Slews and limits stay as they are. With the fitted terms off, the aim's other
-# factors (late and early data shares, stacks, floors, kicks, further holds) are left out, and
-# with the layout parts off so is the virtual clock that follows the tree. The same aim at
-# -coupling 1 must time as the plain run, so that the difference is the coupling alone.
-set_signoff_parts -layout 0 -fitted_terms 0 -crosstalk_terms 1 -noise_cures 0
-set_signoff_aim -coupling 1 -share 1 -early 1 -stacks 0 -ports 0 -pins 0
+# The router's coupling-aware delays are an estimate of its own, not sign-off's timing: the
+# sign-off command applies no crosstalk, and reads release 1.0's slice at +80.4 ps of setup
+# where this model reads -213.4 ps. A late edge is put off by the share of its net's wire
+# capacitance that couples to other nets, weighed by the neighbours whose timing windows meet
+# it, and an early edge comes sooner by that share, the input's slew and the driving gate. Slews
+# and limits stay as extracted, and the model does not say how far a switching neighbour can
+# disturb a quiet net. The same timing at a factor of 1 must read as the plain run, so that the
+# difference is the coupling alone.
+coupling_timing 1
 set quiet [worst_slack]
 if {abs($quiet - $plain) > 0.05} {
-  error [format "the aim without coupling moves %s slack from %.1f to %.1f ps" $name $plain $quiet]
+  error [format "coupling-aware timing at a factor of 1 moves %s slack from %.1f to %.1f ps" $name $plain $quiet]
 }
-set_signoff_aim -coupling 2 -share 1 -early 1 -stacks 0 -ports 0 -pins 0
+coupling_timing 2
 set coupled_slack [worst_slack]
 set coupled_end [worst_end]
 set coupled_failing [sta::endpoint_violation_count $check]
@@ -247,20 +244,11 @@ proc net_change {net} {
 }
 
 proc report_net {net} {
-  with_output_to_variable listing {report_net_couplings -digits 3 $net}
-  if {![regexp {: ([0-9.]+) fF, coupled ([0-9.]+)} $listing -> wire coupled]} {
-    error "unread couplings of $net"
-  }
+  set listing [net_couplings $net]
+  dict with listing {}
   set victim [pieces $net]
   puts [format "  %s %.1f ps, %.1f of %.1f fF coupled, %s um, %s" $net [net_change $net] $coupled $wire \
     [layer_lengths $victim] [ends_of $net]]
-  set neighbours {}
-  foreach line [lrange [split [string trim $listing] \n] 1 end] {
-    if {![regexp {^\s+(\S+) ([0-9.]+)$} $line -> other value]} {
-      error "unread coupling line of $net: $line"
-    }
-    lappend neighbours [list $other $value]
-  }
   foreach neighbour [lrange [lsort -real -decreasing -index 1 $neighbours] 0 2] {
     lassign $neighbour other value
     set aggressor [pieces $other]

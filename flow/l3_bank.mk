@@ -36,7 +36,7 @@ $(BANK_BUILD)/1_synth.stamp: FORCE
 define bank_stage
 $(1): $$(BANK_BUILD)/$(4).stamp
 $$(BANK_BUILD)/$(4).stamp: $$(BANK_BUILD)/$(3).stamp FORCE
-	$$(call run_stage,$(1),$$@,$$(wildcard $$(BANK_BUILD)/$(3).odb $$(BANK_BUILD)/$(3).v) $$(BANK_FLOW)/libraries.tcl $$(BANK_FLOW)/$(2).tcl flow/scan_reorder.tcl $$(BANK_SDC_FILES) tools/layout_stage.tcl,$$(bank_settings),$$(BANK_BUILD)/$(4).odb,$$(call layout,$$(BANK_FLOW)/$(2).tcl,$$(BANK_BUILD)/$(4).log) || { tail -30 $$(BANK_BUILD)/$(4).log; false; })
+	$$(call run_stage,$(1),$$@,$$(wildcard $$(BANK_BUILD)/$(3).odb $$(BANK_BUILD)/$(3).v) $$(BANK_FLOW)/libraries.tcl $$(BANK_FLOW)/$(2).tcl flow/scan_reorder.tcl $$(BANK_SDC_FILES) tools/layout_stage.tcl tools/router.tcl,$$(bank_settings),$$(BANK_BUILD)/$(4).odb,$$(call layout,$$(BANK_FLOW)/$(2).tcl,$$(BANK_BUILD)/$(4).log) || { tail -30 $$(BANK_BUILD)/$(4).log; false; })
 endef
 $(eval $(call bank_stage,floorplan-bank,floorplan,1_synth,2_1_floorplan))
 $(eval $(call bank_stage,scan-bank,scan,2_1_floorplan,2_2_scan))
@@ -79,7 +79,7 @@ $(BANK_BUILD)/picture_final.stamp: $(BANK_BUILD)/6_final.stamp FORCE
 define bank_view
 views-bank: $$(BANK_BUILD)/views_$(1).stamp
 $$(BANK_BUILD)/views_$(1).stamp: $$(BANK_BUILD)/6_final.stamp FORCE
-	$$(call run_stage,views-$(1)-bank,$$@,$$(BANK_BUILD)/6_final.odb $$(BANK_FLOW)/libraries.tcl $$(BANK_FLOW)/views.tcl $$(BANK_VIEWS_SDC) $$(BANK_SDC_FILES) tools/layout_stage.tcl,$(1) $$(THREADS),$(2),BANK_VIEW_CORNER=$(1) $$(call layout,$$(BANK_FLOW)/views.tcl,$$(BANK_BUILD)/views_$(1).log) || { tail -30 $$(BANK_BUILD)/views_$(1).log; false; })
+	$$(call run_stage,views-$(1)-bank,$$@,$$(BANK_BUILD)/6_final.odb $$(BANK_FLOW)/libraries.tcl $$(BANK_FLOW)/views.tcl $$(BANK_VIEWS_SDC) $$(BANK_SDC_FILES) tools/layout_stage.tcl tools/router.tcl,$(1) $$(THREADS),$(2),BANK_VIEW_CORNER=$(1) $$(call layout,$$(BANK_FLOW)/views.tcl,$$(BANK_BUILD)/views_$(1).log) || { tail -30 $$(BANK_BUILD)/views_$(1).log; false; })
 endef
 $(eval $(call bank_view,slow,$(BANK_BUILD)/views/l3_bank_slow.lib))
 $(eval $(call bank_view,typical,$(BANK_BUILD)/views/l3_bank_typical.lib $(BANK_BUILD)/views/l3_bank.lef))

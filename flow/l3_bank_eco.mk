@@ -21,7 +21,7 @@ $(BANK_ECO_BUILD)/1_synth.stamp: $(BUILD)/eco/sources.stamp FORCE
 # scripts on the ECO's build folder.
 .PHONY: route-bank-eco final-bank-eco gds-bank-eco views-bank-eco \
   equiv-bank-eco signoff-bank-eco bank-eco
-BANK_ECO_LAYOUT_INPUTS := $(BANK_FLOW)/libraries.tcl $(BANK_SDC_FILES) tools/layout_stage.tcl
+BANK_ECO_LAYOUT_INPUTS := $(BANK_FLOW)/libraries.tcl $(BANK_SDC_FILES) tools/layout_stage.tcl tools/router.tcl
 
 route-bank-eco: $(BANK_ECO_BUILD)/5_2_route.stamp
 $(BANK_ECO_BUILD)/5_2_route.stamp: $(BANK_ECO_BUILD)/1_synth.stamp $(BANK_BUILD)/6_final.stamp FORCE

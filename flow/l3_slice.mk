@@ -55,7 +55,7 @@ $(SLICE_BUILD)/1_synth.stamp: FORCE
 # The slice's stages run through a hook of their own, which turns off the router's crosstalk
 # repair (tools/slice_stage.tcl).
 slice_views = $(SLICE_FLOW)/libraries.tcl $(SLICE_FLOW)/scan_swap.tcl $(SLICE_FLOW)/scan_stitch.tcl flow/scan_reorder.tcl \
-  $(SLICE_FLOW)/capture_clock.tcl $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) tools/layout_stage.tcl tools/slice_stage.tcl
+  $(SLICE_FLOW)/capture_clock.tcl $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) tools/layout_stage.tcl tools/router.tcl tools/slice_stage.tcl
 define slice_stage
 $(1): $$(SLICE_BUILD)/$(4).stamp
 $$(SLICE_BUILD)/$(4).stamp: $(3) FORCE

@@ -3,6 +3,7 @@
 # that end the stage; setup, hold and limits wait for the clock tree, and the scan inputs of the
 # flops stay open from the flop swap until the chains are stitched after global placement.
 set script $::env(LAYOUT_SCRIPT)
+source [file join [file dirname [info script]] router.tcl]
 switch [file rootname [file tail $script]] {
   scan {
     check_run clocked

@@ -34,8 +34,7 @@ puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 # 60 ps at the typical corner. The skew bound keeps the port registers near the mean arrival, which
 # the port budgets count from.
 set tree_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -max_slew 50 -max_skew 25 \
-  -no_gate_clones
+build_clock_tree 50 25 -buf_list $tree_buffer -root_buf $tree_buffer
 estimate_parasitics -placement
 repair_clock_nets
 
@@ -134,7 +133,7 @@ detailed_placement
 # corner, and the scan chains, stitched by location, run across them: the first tree took over
 # 1,000 hold buffers on scan inputs alone. The tree is evened out before repair.
 estimate_parasitics -placement
-repair_clock_tree -max_skew 20 -rounds 4
+even_clock_tree 20 4
 
 # scan order by clock leaf
 set scan_chains $::env(BANK_SCAN_CHAINS)

@@ -10,13 +10,13 @@ set reports $build/reports
 file mkdir $reports
 detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 \
   -verbose 1
-check_wiring
+check_routed_wiring
 
 # The database and DEF are saved before extraction, which drops the router's patches.
 save_stage 5_2_route
 
 # slack on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/5_2_setup.txt
 report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/5_2_hold.txt
 foreach corner $bank_corners {

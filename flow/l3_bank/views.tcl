@@ -9,7 +9,7 @@ read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(BANK_VIEWS_SDC)
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 set views $build/views
 file mkdir $views
 write_timing_model -library_name l3_bank_$bank_corners $views/l3_bank_$bank_corners.lib

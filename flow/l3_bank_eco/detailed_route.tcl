@@ -591,13 +591,13 @@ save_stage 5_1_global_route
 # detailed route
 detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 \
   -verbose 1
-check_wiring
+check_routed_wiring
 
 # The database and DEF are saved before extraction, which drops the router's patches.
 save_stage 5_2_route
 
 # slack on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 set ends [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *rrip_stored*] -filter "direction == input && name == D"]
 report_checks -path_delay max -scenes slow -to $ends -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/eco_loop_route.txt
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/5_2_setup.txt

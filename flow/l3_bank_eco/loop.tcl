@@ -6,7 +6,7 @@ source $platform/setRC.tcl
 
 # replacement loop on extracted wires
 # The paths into the RRIP registers of u_repl, at the slow corner.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 set ends [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *rrip_stored*] -filter "direction == input && name == D"]
 report_checks -path_delay max -to $ends -group_path_count 5 -fields {fanout cap slew} -digits 1 > $::env(BANK_ECO_LOOP_REPORT)
 set path [lindex [find_timing_paths -path_delay max -to $ends -group_path_count 1 -sort_by_slack] 0]

@@ -25,8 +25,7 @@ set_wire_rc -clock -layer M5
 # core, and on the gated sub-trees at the centre those wires overflowed the
 # global route, so only the root gets one.
 set tree_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -max_slew 50 -max_skew 25 \
-  -no_gate_clones -apply_ndr root_only
+build_clock_tree 50 25 -buf_list $tree_buffer -root_buf $tree_buffer -apply_ndr root_only
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement

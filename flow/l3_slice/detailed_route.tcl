@@ -13,19 +13,16 @@ detailed_route -output_drc $reports/5_3_route_drc.rpt -bottom_routing_layer M2 -
   -verbose 1
 
 # coupling-aware repair on the routed layout
-# The grade repairs again on extracted wires under the coupling aim of the global route stage,
-# routing each round incrementally. The router's antenna check has no rules in this kit's LEF.
+# The grade repairs again on extracted wires under the coupling-aware timing of the global route
+# stage.
 if {$::env(SLICE_COUPLING_REPAIR)} {
-  set_signoff_parts -layout 0 -fitted_terms 0 -crosstalk_terms 1 -noise_cures 0
-  set_signoff_aim -coupling 2 -share 1 -early 1 -stacks 0 -ports 0 -pins 0
-  repair_routed_timing -skip_antennas -setup_margin 10 -hold_margin 5 \
-    -extract_args "-ext_model_file $platform/rcx_patterns.rules -exact"
+  coupling_timing 2
+  routed_repair $platform/rcx_patterns.rules 10 5
   puts "with coupling, after the routed repair"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  set_signoff_aim -off
-  set_signoff_parts -reset
-  set_signoff_parts -noise_cures 0
+  plain_timing
+  keep_noise_cures_off
 }
 
 # The database and DEF are saved before extraction, which drops the router's
@@ -33,7 +30,7 @@ if {$::env(SLICE_COUPLING_REPAIR)} {
 save_stage 5_3_route
 
 # slack on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/5_3_setup.txt
 report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/5_3_hold.txt
 foreach corner $slice_corners {

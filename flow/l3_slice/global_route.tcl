@@ -46,14 +46,13 @@ foreach corner $slice_corners {
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/5_2_setup_unrepaired.txt
 
 # coupling-aware repair
-# The 900 MHz grade repairs against the router's coupling-aware delays, the model by which the
+# The 900 MHz grade repairs against the router's coupling-aware timing, the model by which the
 # project's coupling check times the final layout, with the router's own noise cures still off.
-# The aim is taken off before the database is saved, so that later stages and the views time
-# without it.
+# Plain timing is restored before the database is saved, so that later stages and the views
+# time without coupling.
 set coupling_repair $::env(SLICE_COUPLING_REPAIR)
 if {$coupling_repair} {
-  set_signoff_parts -layout 0 -fitted_terms 0 -crosstalk_terms 1 -noise_cures 0
-  set_signoff_aim -coupling 2 -share 1 -early 1 -stacks 0 -ports 0 -pins 0
+  coupling_timing 2
   estimate_parasitics -global_routing
   puts "with coupling, before repair"
   report_worst_slack -max -digits 1
@@ -90,9 +89,8 @@ if {$coupling_repair} {
   puts "with coupling, after repair"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  set_signoff_aim -off
-  set_signoff_parts -reset
-  set_signoff_parts -noise_cures 0
+  plain_timing
+  keep_noise_cures_off
 }
 check_placement -verbose
 global_connect

@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 if {$view eq "constraints"} {
   read_sdc $::env(SLICE_SDC)
   source $platform/setRC.tcl
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_for_timing $platform/rcx_patterns.rules
   write_spef $views/l3_slice.spef
   write_sdc -digits 3 $views/l3_slice.sdc
   return
@@ -28,7 +28,7 @@ if {$view eq "constraints"} {
 # slow clock-to-output.
 read_sdc $::env(SLICE_VIEWS_SDC)
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules
 write_timing_model -library_name l3_slice_$view $views/l3_slice_$view.lib
 
 # abstract
