@@ -20,7 +20,10 @@ export BANK_M6_OFFSET ?= 1.08
 export BANK_SCAN_CHAINS ?= 6
 export BANK_PLACE_DENSITY ?= 0.62
 
-bank_settings = $(BANK_WIDTH) $(BANK_HEIGHT) $(BANK_REPL_PATH) $(BANK_M6_PITCH) $(BANK_M6_OFFSET) $(BANK_SCAN_CHAINS) $(BANK_PLACE_DENSITY) $(THREADS)
+export BANK_COUPLING_REPAIR ?= 0
+
+bank_settings = $(BANK_WIDTH) $(BANK_HEIGHT) $(BANK_REPL_PATH) $(BANK_M6_PITCH) $(BANK_M6_OFFSET) $(BANK_SCAN_CHAINS) $(BANK_PLACE_DENSITY) $(THREADS) \
+  $(if $(filter-out 0,$(BANK_COUPLING_REPAIR)),coupling-repair)
 
 .PHONY: synth-bank floorplan-bank scan-bank power-bank global-place-bank place-bank picture-bank equiv-bank ci-bank \
   clock-tree-bank global-route-bank detailed-route-bank final-bank

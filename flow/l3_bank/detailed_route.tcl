@@ -12,6 +12,20 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer M2 -
   -verbose 1
 check_routed_wiring
 
+# coupling-aware repair on the routed layout
+# The 900 MHz grade's bank repairs on extracted wires under the router's coupling-aware timing,
+# which its plain repair left at -12.6 ps of setup at the slow corner and -2.8 ps of hold at the
+# fast one. The timing itself allows for coupling on early edges, so hold gets only a small
+# margin for the rounds' own estimate.
+if {$::env(BANK_COUPLING_REPAIR)} {
+  coupling_timing 2
+  routed_repair $platform/rcx_patterns.rules 10 2 -bottom_routing_layer M2 -top_routing_layer M6
+  puts "with coupling, after the routed repair"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  plain_timing
+}
+
 # The database and DEF are saved before extraction, which drops the router's patches.
 save_stage 5_2_route
 
