@@ -13,6 +13,7 @@ help:
 	@echo "handoff: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff"
 	@echo "checks: check-floorplan-bank check-floorplan-slice check-scan-bank check-scan-slice check-xprop check-vt check-flat-timing check-ring-abutment check-coupling check-ir-bank check-ir-slice, and check-cases on spoiled inputs"
 	@echo "900 MHz grade: signoff-900 (release-900), and any target above with -900 appended, such as place-bank-900"
+	@echo "800 MHz part: signoff-800 (release-800), bank-800, slice-800, and any check above with -800 appended"
 	@echo "ci: the bank through placement, and the equivalence of its placed netlist"
 	@echo "model: the protocol models"
 
@@ -43,6 +44,7 @@ include tools/retime.mk
 -include checks/checks.mk
 -include tb/tb.mk
 -include flow/handoff.mk
+-include flow/l3_800.mk
 
 ci: ci-bank equiv-bank
 
@@ -57,8 +59,9 @@ signoff_banks := signoff-bank signoff-bank-eco
 signoff_slices := signoff-slice signoff-slice-eco
 signoff_runs := $(signoff_banks) $(signoff_slices)
 signoff_checks := check-floorplan-bank check-floorplan-slice check-scan-bank check-scan-slice check-xprop check-vt \
-  check-flat-timing check-flat-timing-eco check-ring-abutment check-ring-abutment-eco check-coupling check-ir-bank \
-  check-ir-slice check-power-sources check-depths check-cases
+  check-flat-timing check-flat-timing-eco check-ring-abutment check-ring-abutment-eco check-ring-coupling \
+  check-ring-coupling-eco check-ring-mixed check-coupling check-coupling-eco check-coupling-bank check-coupling-bank-eco \
+  check-ir-bank check-ir-slice check-power-sources check-depths check-cases
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 # A release runs the same steps with the sign-off's release bars.

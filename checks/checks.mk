@@ -11,11 +11,12 @@ slice_netlist = $(call latest,$(SLICE_BUILD)/4_place.v $(SLICE_BUILD)/6_final.v)
 
 # floorplan and scan targets
 # The starting utilization is read at the end of the floorplan, the rest on the placed database.
+BANK_FLOORPLAN ?= $(BANK_BUILD)/2_3_power.odb
 BANK_PLACED ?= $(BANK_BUILD)/3_place.odb
 BANK_UTILIZATION ?= 52 55
 check-floorplan-bank:
 	@mkdir -p $(CHECKS_BUILD)
-	CHECK_DATABASE=$(BANK_BUILD)/2_3_power.odb CHECK_LEVEL=bank CHECK_STAGE=floorplan CHECK_UTILIZATION="$(BANK_UTILIZATION)" \
+	CHECK_DATABASE=$(BANK_FLOORPLAN) CHECK_LEVEL=bank CHECK_STAGE=floorplan CHECK_UTILIZATION="$(BANK_UTILIZATION)" \
 	  $(call check_layout,checks/floorplan.tcl,$(CHECKS_BUILD)/floorplan_bank_start.log)
 	CHECK_DATABASE=$(BANK_PLACED) CHECK_LEVEL=bank CHECK_STAGE=placed CHECK_SCAN_CHAINS=$(BANK_SCAN_CHAINS) CHECK_SCAN_LENGTH=500 \
 	  $(call check_layout,checks/floorplan.tcl,$(CHECKS_BUILD)/floorplan_bank.log)
@@ -90,7 +91,7 @@ check-ir-slice:
 # beside the copy. A case passes only when the check fails with the message named for it.
 CASES_BUILD = $(CHECKS_BUILD)/cases
 CASES = floorplan-bank floorplan-slice scan-bank scan-slice xprop vt flat-timing ir-bank ir-slice power-sources \
-  ring-abutment coupling
+  ring-abutment ring-coupling coupling coupling-bank coupling-views
 
 .PHONY: check-cases $(addprefix check-case-,$(CASES))
 check-cases:

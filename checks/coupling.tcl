@@ -1,8 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 source [file join [file dirname [info script]] .. tools router.tcl]
-set library $platform/lib/NLDM
+set level $::env(COUPLING_LEVEL)
 set database $::env(COUPLING_DATABASE)
-set views $::env(COUPLING_BANK_VIEWS)
 set sdc $::env(COUPLING_SDC)
 set corner $::env(COUPLING_CORNER)
 set tag [dict get {slow SS fast FF} $corner]
@@ -10,25 +9,41 @@ set check [dict get {slow max fast min} $corner]
 set name [dict get {max setup min hold} $check]
 set mode func
 
-foreach file [list $database $sdc $views/l3_bank.lef $views/l3_bank_$corner.lib] {
-  if {![file exists $file]} {
-    error "no file $file"
+proc present {files} {
+  foreach file $files {
+    if {![file exists $file]} {
+      error "no file $file"
+    }
   }
 }
 
-# views of one corner
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $views/l3_bank.lef
-foreach vt {LVT RVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [lsort [glob $library/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
+# libraries of one corner
+# The slice reads each bank as its LEF abstract and Liberty view, and the bank its cells and
+# macros as its own stages do. With the views that the check writes under coupling, the banks'
+# insides are coupled in both timings below, so the figures without coupling are those of the
+# slice's own wires alone.
+if {$level eq "slice"} {
+  set library $platform/lib/NLDM
+  set views $::env(COUPLING_BANK_VIEWS)
+  set bank_lef $::env(COUPLING_BANK_LEF)
+  present [list $database $sdc $bank_lef $views/l3_bank_$corner.lib]
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_liberty [glob $library/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
+  read_lef $bank_lef
+  foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+      read_liberty [lindex [lsort [glob $library/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
+    }
+    read_liberty [glob $library/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
+  }
+  read_liberty $views/l3_bank_$corner.lib
+} else {
+  present [list $database $sdc]
+  set bank_corners $corner
+  source [file join [file dirname [info script]] .. flow l3_bank libraries.tcl]
 }
-read_liberty $views/l3_bank_$corner.lib
 
 # final layout and constraints
 # The database keeps the timing settings of the stage that wrote it, so they are cleared before
@@ -102,16 +117,41 @@ proc worst_end {} {
   get_full_name [[[lindex $ends 0] path] pin]
 }
 
+# paths across the boundary
+# At the slice, the paths into the banks end at their inputs and those out of them pass their
+# outputs. At the bank, they are the paths from its input ports and to its output ports.
+if {$level eq "slice"} {
+  set banks [get_cells -filter "ref_name == l3_bank" *]
+  set crossings [list "into the banks" [list -to [get_pins -of_objects $banks -filter "direction == input"]] \
+    "out of the banks" [list -through [get_pins -of_objects $banks -filter "direction == output"]]]
+} else {
+  set crossings [list "from the inputs" [list -from [all_inputs -no_clocks]] "to the outputs" [list -to [all_outputs]]]
+}
+
+proc crossing_slacks {} {
+  set slacks {}
+  foreach {crossing options} $::crossings {
+    set ends [find_timing_paths -path_delay $::check -group_path_count 1 -endpoint_path_count 1 {*}$options]
+    if {[llength $ends] != 1} {
+      error "no timed path $crossing for $::name"
+    }
+    set end [lindex $ends 0]
+    lappend slacks $crossing [list [sta::time_sta_ui [$end slack]] [get_full_name [[$end path] pin]]]
+  }
+  return $slacks
+}
+
 # plain timing
 set plain [worst_slack]
 set plain_end [worst_end]
 set plain_failing [sta::endpoint_violation_count $check]
+set plain_crossings [crossing_slacks]
 set plain_stages [stage_delays]
 
 # coupling-aware timing
 # The router's coupling-aware delays are an estimate of its own, not sign-off's timing: the
 # sign-off command applies no crosstalk, and reads release 1.0's slice at +80.4 ps of setup
-# where this model reads -213.4 ps. A late edge is put off by the share of its net's wire
+# where this model reads -253.9 ps. A late edge is put off by the share of its net's wire
 # capacitance that couples to other nets, weighed by the neighbours whose timing windows meet
 # it, and an early edge comes sooner by that share, the input's slew and the driving gate. Slews
 # and limits stay as extracted, and the model does not say how far a switching neighbour can
@@ -126,11 +166,18 @@ coupling_timing 2
 set coupled_slack [worst_slack]
 set coupled_end [worst_end]
 set coupled_failing [sta::endpoint_violation_count $check]
+set coupled_crossings [crossing_slacks]
 set coupled_stages [stage_delays]
 puts [format "%s %s %s: worst slack %.1f ps at %s without coupling, %.1f ps at %s with coupling" \
   $mode $corner $name $plain $plain_end $coupled_slack $coupled_end]
 puts [format "%s %s %s: %d ends below zero without coupling, %d with coupling" \
   $mode $corner $name $plain_failing $coupled_failing]
+foreach {crossing before} $plain_crossings {
+  lassign $before slack end
+  lassign [dict get $coupled_crossings $crossing] coupled_crossing coupled_crossing_end
+  puts [format "%s %s %s: %s, worst slack %.1f ps at %s without coupling, %.1f ps at %s with coupling" \
+    $mode $corner $name $crossing $slack $end $coupled_crossing $coupled_crossing_end]
+}
 
 # worst paths with coupling
 report_checks -path_delay $check -group_path_count 5 -digits 1 -fields {slew cap fanout net}
@@ -205,7 +252,9 @@ proc side_by_side {victim aggressor} {
 
 # ends of a repeated net
 # Walking back through buffers and inverters to the driver of logic, and forward while one load
-# is a repeater, names the bus that a repeated net carries.
+# is a repeater, names the bus that a repeated net carries. Its ends are ports, and at the slice
+# also the banks' pins.
+set blocks [expr {$level eq "slice" ? "l3_bank" : ""}]
 proc repeater {pin} {
   set master [get_lib_cells -of_objects [get_cells -of_objects $pin]]
   expr {[get_property $master is_buffer] || [get_property $master is_inverter]}
@@ -227,7 +276,7 @@ proc ends_of {name} {
     set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $repeaters] -filter "direction == output"]]
   }
   set sinks [concat [get_ports -quiet -of_objects $net -filter "direction == output"] \
-    [lmap load $loads {expr {[llength $loads] == 1 || [get_property [get_cells -of_objects $load] ref_name] eq "l3_bank" ? $load : [continue]}}]]
+    [lmap load $loads {expr {[llength $loads] == 1 || [get_property [get_cells -of_objects $load] ref_name] in $::blocks ? $load : [continue]}}]]
   set sink [expr {$sinks eq "" ? "[llength $loads] loads" : [join [lmap sink $sinks {get_full_name $sink}] ", "]}]
   return "from $source to $sink"
 }

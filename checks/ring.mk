@@ -28,3 +28,69 @@ check-case-ring-abutment:
 	@$(call case_input,ring-abutment,mkdir -p $(ring_case)/parasitics $(foreach tag,SS FF, && \
 	  $(call edited_copy,tests/cases/ring_output_wire_long.sed,$(RING_SPEF_DIR)/$(tag).spef,$(ring_case)/parasitics/$(tag).spef)))
 	@$(call case_check,ring-abutment,check-ring-abutment RING_SPEF_DIR=$(ring_case)/parasitics,ring setup at SS below zero at bit 5: worst slack -[0-9.]+ ps)
+
+# abutted ring segment with coupling
+# Each pair times one slice's ring_out into another's ring_in on their final layouts, the banks
+# linked by their Liberty views, once plainly and once with the layout tool's coupling-aware
+# delays. Setup is timed at the slow corner and hold at the fast one, in three sessions a corner:
+# the lower slice's ring_in loads, the upper slice's ring_out arrivals into them, and the lower
+# slice's ring_in paths from those arrivals. The steps hand their figures on in files beside
+# their logs. Only the coupled slack is judged, and a run whose last log lacks it fails.
+RING_COUPLING_NAME ?= $(or $(SLICE_SIGNOFF),l3_slice)
+RING_COUPLING_DATABASE ?= $(SLICE_BUILD)/6_final.odb
+RING_COUPLING_VIEWS ?= $(BANK_BUILD)/views
+RING_COUPLING_SDC ?= $(SLICE_SDC)
+RING_COUPLING_LOGS ?= $(CHECKS_BUILD)/ring_coupling
+RING_COUPLING_CORNERS ?= slow fast
+
+# Words: upper name, database and bank views, lower name, database and bank views, constraints.
+# Sets status to 1 when a step fails or leaves no slack.
+ring_pair = folder=$(RING_COUPLING_LOGS)/$(1)_into_$(4); mkdir -p $$folder; \
+  for corner in $(RING_COUPLING_CORNERS); do \
+    rm -f $$folder/*.$$corner $$folder/*.$$corner.log; \
+    export RING_CORNER=$$corner RING_SDC=$(7) RING_PAIR="$(1) into $(4)" \
+      RING_LOADS=$$folder/loads.$$corner RING_ARRIVALS=$$folder/arrivals.$$corner; \
+    RING_STEP=loads RING_DATABASE=$(5) RING_BANK_VIEWS=$(6) \
+      $(CHECK_LAYOUT) -log $$folder/loads.$$corner.log checks/ring_coupling.tcl > /dev/null && \
+    RING_STEP=launch RING_DATABASE=$(2) RING_BANK_VIEWS=$(3) \
+      $(CHECK_LAYOUT) -log $$folder/launch.$$corner.log checks/ring_coupling.tcl > /dev/null && \
+    RING_STEP=capture RING_DATABASE=$(5) RING_BANK_VIEWS=$(6) \
+      $(CHECK_LAYOUT) -log $$folder/capture.$$corner.log checks/ring_coupling.tcl > /dev/null || status=1; \
+    for step in loads launch capture; do \
+      test -e $$folder/$$step.$$corner.log && grep -hE '^ring |^Error' $$folder/$$step.$$corner.log; \
+    done; \
+    grep -qE '^ring [a-z]+ at [A-Z]+: worst slack .* with coupling' $$folder/capture.$$corner.log 2> /dev/null || \
+      { echo "ring coupling: no slack figures of $(1) into $(4) at the $$corner corner"; status=1; }; \
+  done
+
+.PHONY: check-ring-coupling check-ring-coupling-eco check-ring-mixed check-case-ring-coupling
+check-ring-coupling:
+	@status=0; $(call ring_pair,$(RING_COUPLING_NAME),$(RING_COUPLING_DATABASE),$(RING_COUPLING_VIEWS),$(RING_COUPLING_NAME),$(RING_COUPLING_DATABASE),$(RING_COUPLING_VIEWS),$(RING_COUPLING_SDC)); \
+	test $$status = 0
+
+# The ECO's top is the released slice's database, with the ECO bank's views.
+check-ring-coupling-eco:
+	@$(MAKE) --no-print-directory check-ring-coupling RING_COUPLING_NAME=l3_slice_eco \
+	  RING_COUPLING_DATABASE=$(SLICE_ECO_BUILD)/6_final.odb RING_COUPLING_VIEWS=$(BANK_ECO_BUILD)/views
+
+# mixed column
+# A released slice abutted to a grade slice in either order, both under the release's constraints
+# at 1.25 ns, each with its own bank views and clock tree.
+RING_OTHER_NAME ?= l3_slice_900
+RING_OTHER_DATABASE ?= $(GRADE_SLICE_BUILD)/6_final.odb
+RING_OTHER_VIEWS ?= $(GRADE_BANK_BUILD)/views
+RING_MIXED_SDC ?= constraints/l3_slice.func.sdc
+check-ring-mixed: grade-ring-inputs
+	@status=0; \
+	$(call ring_pair,$(RING_COUPLING_NAME),$(RING_COUPLING_DATABASE),$(RING_COUPLING_VIEWS),$(RING_OTHER_NAME),$(RING_OTHER_DATABASE),$(RING_OTHER_VIEWS),$(RING_MIXED_SDC)); \
+	$(call ring_pair,$(RING_OTHER_NAME),$(RING_OTHER_DATABASE),$(RING_OTHER_VIEWS),$(RING_COUPLING_NAME),$(RING_COUPLING_DATABASE),$(RING_COUPLING_VIEWS),$(RING_MIXED_SDC)); \
+	test $$status = 0
+
+# The released slice's layout with the wire of ring_out[10] made long, a dead end of 450 um on
+# the free M7 track north of its pin. Without coupling the bit keeps some 400 ps of setup slack,
+# near the worst of the real layout, and only the coupled timing takes it below zero. The setup
+# corner alone is timed.
+ring_coupling_case = $(CASES_BUILD)/ring-coupling
+check-case-ring-coupling:
+	@$(call case_input,ring-coupling,$(call edited_database,tests/cases/ring_coupling_output_wire_long.tcl,$(RING_COUPLING_DATABASE),$(ring_coupling_case)/l3_slice.odb,CASE_BIT=10 CASE_LENGTH=450))
+	@$(call case_check,ring-coupling,check-ring-coupling RING_COUPLING_DATABASE=$(ring_coupling_case)/l3_slice.odb RING_COUPLING_CORNERS=slow,ring setup at SS below zero at bit 10 with coupling: worst slack -[0-9.]+ ps)

@@ -35,7 +35,8 @@ signoff-slice-900: $(BUILD)/eco/sources.stamp
 grade_builds := gds-bank views-bank picture-final-bank gds-slice views-slice picture-final-slice
 grade_runs := signoff-bank-900 signoff-slice-900
 grade_checks := check-floorplan-bank check-floorplan-slice check-scan-bank check-scan-slice check-xprop check-vt \
-  check-flat-timing check-ring-abutment check-coupling check-ir-bank check-ir-slice check-power-sources check-depths
+  check-flat-timing check-ring-abutment check-ring-coupling check-coupling check-coupling-bank check-ir-bank check-ir-slice \
+  check-power-sources check-depths
 GRADE_LOGS := $(BUILD)/signoff_900_logs
 
 release-900:
@@ -58,6 +59,11 @@ signoff-900: $(BUILD)/eco/sources.stamp
 GRADE_BANK_BUILD := $(GRADE_BUILD)/l3_bank
 GRADE_SLICE_BUILD := $(GRADE_BUILD)/l3_slice
 GRADE_CHECKS := $(GRADE_BUILD)/checks
+# The release's mixed-column ring check reads the grade's slice and bank views.
+.PHONY: grade-ring-inputs
+grade-ring-inputs: $(BUILD)/eco/sources.stamp
+	@$(grade_make) views-bank final-slice
+
 grade-handoff-inputs: $(BUILD)/eco/sources.stamp
 	@$(grade_make) gds-bank views-bank $(GRADE_BANK_BUILD)/views_handoff.stamp gds-slice views-slice
 

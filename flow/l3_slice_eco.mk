@@ -81,6 +81,13 @@ check-ring-abutment-eco:
 	  RING_SPEF_DIR=$(SIGNOFF_BUILD)/l3_slice_eco/parasitics RING_BANK_SLOW=$(word 1,$(BANK_ECO_LIBS)) \
 	  RING_BANK_FAST=$(word 3,$(BANK_ECO_LIBS)) RING_LOG_DIR=$(CHECKS_BUILD)/eco/ring
 
+# coupling of the ECO slice
+# The top as released, timed with the ECO bank's views written under coupling.
+.PHONY: check-coupling-eco
+check-coupling-eco:
+	@$(MAKE) --no-print-directory check-coupling COUPLING_NAME=l3_slice_eco COUPLING_DATABASE=$(SLICE_ECO_BUILD)/6_final.odb \
+	  COUPLING_VIEWS_DATABASE=$(BANK_ECO_BUILD)/6_final.odb COUPLING_BANK_LEF=$(BANK_ECO_LEF) COUPLING_LOGS=$(CHECKS_BUILD)/eco/coupling
+
 # generated power sources
 # The ECO's configuration repeats the slice's bump points between the same markers, since a
 # configuration can take no table from another. The slice's targets that check and update the

@@ -1,1 +1,1 @@
-/ring_out\[\*\]/s/-max 440/-max 710/
+/ring_out\[\*\]/s/-max 440/-max 720/
