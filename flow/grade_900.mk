@@ -13,7 +13,7 @@ grade_settings = BUILD=$(GRADE_BUILD) SIGNOFF_BUILD=$(SIGNOFF_BUILD) 'BANK_RTL=$
 
 # The 1.0 makefiles export these paths with ?=, so the inner make would take the outer values
 # from its environment unless they are given again.
-grade_exported := SLICE_NETLIST BANK_LEF BANK_LIB_SLOW BANK_LIB_TYPICAL BANK_LIB_FAST BANK_GDS
+grade_exported := SLICE_NETLIST BANK_LEF BANK_LIB_SLOW BANK_LIB_TYPICAL BANK_LIB_FAST BANK_GDS BANK_COUPLED_VIEWS
 grade_make = $(MAKE) --no-print-directory $(grade_settings)
 
 %-900: $(BUILD)/eco/sources.stamp FORCE
@@ -26,13 +26,13 @@ signoff-bank-900: $(BUILD)/eco/sources.stamp
 	signoff run signoff/l3_bank_900.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-slice-900: $(BUILD)/eco/sources.stamp
-	@$(grade_make) gds-bank views-bank gds-slice picture-final-slice
+	@$(grade_make) gds-bank views-bank views-coupled-bank gds-slice picture-final-slice
 	signoff run signoff/l3_slice_900.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # the grade's own target
 # As make signoff, every step runs even when an earlier one fails. The slice's sign-off reads
 # the bank's run, so the two run one after the other, and the grade's checks follow.
-grade_builds := gds-bank views-bank picture-final-bank gds-slice views-slice picture-final-slice
+grade_builds := gds-bank views-bank views-coupled-bank picture-final-bank gds-slice views-slice picture-final-slice
 grade_runs := signoff-bank-900 signoff-slice-900
 grade_checks := check-floorplan-bank check-floorplan-slice check-scan-bank check-scan-slice check-xprop check-vt \
   check-flat-timing check-ring-abutment check-ring-coupling check-coupling check-coupling-bank check-ir-bank check-ir-slice \
@@ -62,10 +62,10 @@ GRADE_CHECKS := $(GRADE_BUILD)/checks
 # The release's mixed-column ring check reads the grade's slice and bank views.
 .PHONY: grade-ring-inputs
 grade-ring-inputs: $(BUILD)/eco/sources.stamp
-	@$(grade_make) views-bank final-slice
+	@$(grade_make) views-bank views-coupled-bank final-slice
 
 grade-handoff-inputs: $(BUILD)/eco/sources.stamp
-	@$(grade_make) gds-bank views-bank $(GRADE_BANK_BUILD)/views_handoff.stamp gds-slice views-slice
+	@$(grade_make) gds-bank views-bank views-coupled-bank $(GRADE_BANK_BUILD)/views_handoff.stamp gds-slice views-slice
 
 # queue depths on the grade's sources
 # The slice bench's runs at depths 1 and 3, built from the patched sources as the grade's bench.

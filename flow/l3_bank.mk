@@ -88,6 +88,18 @@ $(eval $(call bank_view,slow,$(BANK_BUILD)/views/l3_bank_slow.lib))
 $(eval $(call bank_view,typical,$(BANK_BUILD)/views/l3_bank_typical.lib $(BANK_BUILD)/views/l3_bank.lef))
 $(eval $(call bank_view,fast,$(BANK_BUILD)/views/l3_bank_fast.lib))
 
+# views under coupling
+# Written as the slow and fast views, with the router's coupling-aware timing in force, for the
+# slice stages that repair under it.
+define bank_coupled_view
+views-coupled-bank: $$(BANK_BUILD)/views_coupled_$(1).stamp
+$$(BANK_BUILD)/views_coupled_$(1).stamp: $$(BANK_BUILD)/6_final.stamp FORCE
+	$$(call run_stage,views-coupled-$(1)-bank,$$@,$$(BANK_BUILD)/6_final.odb $$(BANK_FLOW)/libraries.tcl $$(BANK_FLOW)/coupled_views.tcl $$(BANK_VIEWS_SDC) $$(BANK_SDC_FILES) tools/layout_stage.tcl tools/router.tcl,$(1) $$(THREADS),$$(BANK_BUILD)/views_coupled/l3_bank_$(1).lib,COUPLING_DATABASE=$$(BANK_BUILD)/6_final.odb COUPLING_SDC=$$(BANK_VIEWS_SDC) COUPLING_CORNER=$(1) COUPLING_VIEWS=$$(BANK_BUILD)/views_coupled $$(call layout,$$(BANK_FLOW)/coupled_views.tcl,$$(BANK_BUILD)/views_coupled_$(1).log) || { tail -30 $$(BANK_BUILD)/views_coupled_$(1).log; false; })
+endef
+$(eval $(call bank_coupled_view,slow))
+$(eval $(call bank_coupled_view,fast))
+.PHONY: views-coupled-bank
+
 # sign-off of the bank, rebuilt to GDS and views
 signoff-bank: gds-bank views-bank picture-final-bank
 	signoff run signoff/l3_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

@@ -15,6 +15,9 @@ export BANK_LIB_SLOW ?= $(BANK_BUILD)/views/l3_bank_slow.lib
 export BANK_LIB_TYPICAL ?= $(BANK_BUILD)/views/l3_bank_typical.lib
 export BANK_LIB_FAST ?= $(BANK_BUILD)/views/l3_bank_fast.lib
 export BANK_GDS ?= $(BANK_BUILD)/6_final.gds
+# With the coupling-aware repair, the global and detailed route stages read the bank's views
+# written under that timing instead of the slow and fast views.
+export BANK_COUPLED_VIEWS ?= $(BANK_BUILD)/views_coupled
 
 # outline
 # The slice is two banks and the channel high, and two banks and the spine wide. The spine's
@@ -55,7 +58,8 @@ $(SLICE_BUILD)/1_synth.stamp: FORCE
 # The slice's stages run through a hook of their own, which turns off the router's crosstalk
 # repair (tools/slice_stage.tcl).
 slice_views = $(SLICE_FLOW)/libraries.tcl $(SLICE_FLOW)/scan_swap.tcl $(SLICE_FLOW)/scan_stitch.tcl flow/scan_reorder.tcl \
-  $(SLICE_FLOW)/capture_clock.tcl $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) tools/layout_stage.tcl tools/router.tcl tools/slice_stage.tcl
+  $(SLICE_FLOW)/capture_clock.tcl $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) tools/layout_stage.tcl tools/router.tcl tools/slice_stage.tcl \
+  $(if $(filter-out 0,$(SLICE_COUPLING_REPAIR)),$(foreach corner,slow fast,$(BANK_COUPLED_VIEWS)/l3_bank_$(corner).lib))
 define slice_stage
 $(1): $$(SLICE_BUILD)/$(4).stamp
 $$(SLICE_BUILD)/$(4).stamp: $(3) FORCE

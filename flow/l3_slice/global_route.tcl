@@ -1,4 +1,5 @@
 set slice_corners {slow fast}
+set slice_coupled_banks $::env(SLICE_COUPLING_REPAIR)
 source [file join [file dirname [info script]] libraries.tcl]
 
 set results $::env(SLICE_RESULTS)

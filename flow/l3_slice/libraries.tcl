@@ -27,6 +27,14 @@ if {[info exists ::env(BANK_LIB_FAST)]} {
 if {[llength $slice_corners] > 1} {
   define_corners {*}$slice_corners
 }
+
+# Stages that repair under the coupling-aware timing read the banks' views written under the
+# same timing, so that a path into or out of a bank carries the coupling of both halves.
+if {[info exists slice_coupled_banks] && $slice_coupled_banks} {
+  foreach corner {slow fast} {
+    dict set bank_views $corner $::env(BANK_COUPLED_VIEWS)/l3_bank_$corner.lib
+  }
+}
 foreach corner $slice_corners {
   set tag [dict get $corner_tags $corner]
   set options [expr {[llength $slice_corners] > 1 ? [list -corner $corner] : {}}]
