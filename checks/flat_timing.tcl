@@ -93,8 +93,47 @@ if {[llength $missing]} {
   error "no parasitics on [llength $missing] loaded nets, first [lindex $missing 0]"
 }
 
-# slack
+# endpoints that the cures touch
+# Given the cells that the 800 MHz part's cures added or resized, the check writes the slack of
+# every endpoint in their fan-out, and given such a list of endpoints instead, the slack of each,
+# so that the part's endpoints can be set beside those of the layout it started from.
 set checks [expr {$corner eq "slow" ? {max min} : {min}}]
+if {[info exists ::env(FLAT_TOUCHED_CELLS)] || [info exists ::env(FLAT_ENDPOINTS)]} {
+  if {[info exists ::env(FLAT_TOUCHED_CELLS)]} {
+    set channel [open $::env(FLAT_TOUCHED_CELLS)]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    set pins {}
+    foreach name $names {
+      set cell [get_cells -quiet $name]
+      if {$cell eq ""} {
+        error "no cell $name of the cures in the flat design"
+      }
+      lappend pins {*}[get_pins -of_objects $cell -filter "direction == output"]
+    }
+    set endpoints [lmap pin [all_fanout -from $pins -endpoints_only -flat] {get_full_name $pin}]
+  } else {
+    set channel [open $::env(FLAT_ENDPOINTS)]
+    set endpoints [split [string trim [read $channel]] \n]
+    close $channel
+  }
+  set channel [open $::env(FLAT_ENDPOINT_SLACKS) w]
+  foreach endpoint $endpoints {
+    set object [get_pins -quiet $endpoint]
+    if {$object eq ""} {
+      set object [get_ports -quiet $endpoint]
+    }
+    if {$object eq ""} {
+      error "no endpoint $endpoint in the flat design"
+    }
+    set slacks [lmap check $checks {get_property $object slack_$check}]
+    puts $channel [join [list $endpoint {*}$slacks] \t]
+  }
+  close $channel
+  puts "endpoint slacks: [llength $endpoints] endpoints written to $::env(FLAT_ENDPOINT_SLACKS)"
+}
+
+# slack
 set failed 0
 foreach check $checks {
   set name [dict get {max setup min hold} $check]

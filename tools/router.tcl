@@ -68,3 +68,26 @@ proc net_couplings {net} {
   }
   dict create wire $wire coupled $coupled neighbours $neighbours
 }
+
+# trials
+# A trial that is taken back restores the design, its wiring, parasitics and constraints.
+proc start_trial {} {
+  begin_trial
+}
+
+proc close_trial {keep} {
+  end_trial [expr {$keep ? "-keep" : "-undo"}]
+}
+
+# in-place resizing
+# Setup repair on the failing paths by sizes and threshold voltages of the same footprint only,
+# so that no cell needs to move and no wire to change. The price of area against period is
+# raised from the default, and a second call goes on from where the first stopped, which the
+# sizer does not do by itself.
+proc resize_in_place {margin rounds} {
+  set_opt_config -area_per_period 20
+  for {set round 0} {$round < $rounds} {incr round} {
+    repair_timing -setup -setup_margin $margin -sequence size,vt_swap -match_cell_footprint \
+      -skip_pin_swap -skip_remap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves
+  }
+}

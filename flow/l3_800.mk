@@ -1,0 +1,203 @@
+BANK_800_BUILD := $(BUILD)/l3_bank_800
+SLICE_800_BUILD := $(BUILD)/l3_slice_800
+
+# The 800 MHz part is the production function, l3_bank_eco inside l3_slice_eco, cured for
+# coupling by a second ECO on both routed databases. Changes are counted from the signed-off
+# l3_bank and l3_slice. The bank's cures come first, since the slice's are timed with the new
+# bank's views written under coupling.
+SLICE_800_BUDGET ?= 1490
+SLICE_800_SETUP_MARGIN ?= 5
+
+# bank
+bank_800_layout = BANK_BUILD=$(BANK_800_BUILD) $(call layout,$(1),$(2))
+BANK_800_LEF := $(BANK_800_BUILD)/views/l3_bank.lef
+BANK_800_LIBS := $(foreach corner,slow typical fast,$(BANK_800_BUILD)/views/l3_bank_$(corner).lib)
+BANK_800_COUPLED := $(foreach corner,slow fast,$(BANK_800_BUILD)/views_coupled/l3_bank_$(corner).lib)
+
+.PHONY: route-bank-800 final-bank-800 gds-bank-800 views-bank-800 equiv-bank-800 picture-bank-800 bank-800 \
+  route-slice-800 final-slice-800 gds-slice-800 views-slice-800 picture-slice-800 slice-800 \
+  signoff-bank-800 signoff-slice-800 signoff-800 release-800
+
+route-bank-800: $(BANK_800_BUILD)/5_2_route.stamp
+$(BANK_800_BUILD)/5_2_route.stamp: $(BANK_ECO_BUILD)/6_final.stamp $(BANK_BUILD)/6_final.stamp FORCE
+	$(call run_stage,route-bank-800,$@,$(BANK_ECO_BUILD)/6_final.odb $(BANK_BUILD)/6_final.def flow/l3_bank_800/eco.tcl flow/coupling_eco.tcl $(BANK_ECO_LAYOUT_INPUTS),$(THREADS),$(BANK_800_BUILD)/5_2_route.odb,BANK_800_START=$(BANK_ECO_BUILD)/6_final.odb BANK_800_SIGNED_OFF=$(BANK_BUILD)/6_final.def $(call bank_800_layout,flow/l3_bank_800/eco.tcl,$(BANK_800_BUILD)/5_2_route.log) || { tail -30 $(BANK_800_BUILD)/5_2_route.log; false; })
+
+final-bank-800: $(BANK_800_BUILD)/6_final.stamp
+$(BANK_800_BUILD)/6_final.stamp: $(BANK_800_BUILD)/5_2_route.stamp FORCE
+	$(call run_stage,final-bank-800,$@,$(BANK_800_BUILD)/5_2_route.odb $(BANK_FLOW)/final.tcl $(BANK_ECO_LAYOUT_INPUTS),$(THREADS),$(BANK_800_BUILD)/6_final.odb,$(call bank_800_layout,$(BANK_FLOW)/final.tcl,$(BANK_800_BUILD)/6_final.log) || { tail -30 $(BANK_800_BUILD)/6_final.log; false; })
+
+bank_800_gds = $(subst $(BANK_BUILD)/,$(BANK_800_BUILD)/,$(bank_gds))
+gds-bank-800: $(BANK_800_BUILD)/6_final_gds.stamp
+$(BANK_800_BUILD)/6_final_gds.stamp: $(BANK_800_BUILD)/6_final.stamp FORCE
+	$(call run_stage,gds-bank-800,$@,$(BANK_800_BUILD)/6_final.def $(BANK_FLOW)/gds.py,$(BANK_LEFS) $(BANK_CELL_GDS),$(BANK_800_BUILD)/6_final.gds,$(bank_800_gds) || { tail -20 $(BANK_800_BUILD)/6_final_gds.log; false; })
+
+# plain views, one session a corner as for the bank
+define bank_800_view
+views-bank-800: $$(BANK_800_BUILD)/views_$(1).stamp
+$$(BANK_800_BUILD)/views_$(1).stamp: $$(BANK_800_BUILD)/6_final.stamp FORCE
+	$$(call run_stage,views-$(1)-bank-800,$$@,$$(BANK_800_BUILD)/6_final.odb $$(BANK_FLOW)/views.tcl $$(BANK_VIEWS_SDC) $$(BANK_ECO_LAYOUT_INPUTS),$(1) $$(THREADS),$(2),BANK_VIEW_CORNER=$(1) $$(call bank_800_layout,$$(BANK_FLOW)/views.tcl,$$(BANK_800_BUILD)/views_$(1).log) || { tail -30 $$(BANK_800_BUILD)/views_$(1).log; false; })
+endef
+$(eval $(call bank_800_view,slow,$(BANK_800_BUILD)/views/l3_bank_slow.lib))
+$(eval $(call bank_800_view,typical,$(BANK_800_BUILD)/views/l3_bank_typical.lib $(BANK_800_BUILD)/views/l3_bank.lef))
+$(eval $(call bank_800_view,fast,$(BANK_800_BUILD)/views/l3_bank_fast.lib))
+
+# views under coupling
+# Written as the plain views but with the router's coupling-aware timing in force, for the
+# slice's cures and its coupling check.
+define bank_800_coupled_view
+views-bank-800: $$(BANK_800_BUILD)/views_coupled_$(1).stamp
+$$(BANK_800_BUILD)/views_coupled_$(1).stamp: $$(BANK_800_BUILD)/6_final.stamp FORCE
+	$$(call run_stage,views-coupled-$(1)-bank-800,$$@,$$(BANK_800_BUILD)/6_final.odb $$(BANK_FLOW)/coupled_views.tcl $$(BANK_VIEWS_SDC) $$(BANK_ECO_LAYOUT_INPUTS),$(1) $$(THREADS),$$(BANK_800_BUILD)/views_coupled/l3_bank_$(1).lib,COUPLING_DATABASE=$$(BANK_800_BUILD)/6_final.odb COUPLING_SDC=$$(BANK_VIEWS_SDC) COUPLING_CORNER=$(1) COUPLING_VIEWS=$$(BANK_800_BUILD)/views_coupled $$(call bank_800_layout,$$(BANK_FLOW)/coupled_views.tcl,$$(BANK_800_BUILD)/views_coupled_$(1).log) || { tail -30 $$(BANK_800_BUILD)/views_coupled_$(1).log; false; })
+endef
+$(eval $(call bank_800_coupled_view,slow))
+$(eval $(call bank_800_coupled_view,fast))
+
+equiv-bank-800: $(BANK_800_BUILD)/equivalence.stamp
+$(BANK_800_BUILD)/equivalence.stamp: $(BANK_800_BUILD)/6_final.stamp FORCE
+	$(call run_stage,equiv-bank-800,$@,$(BANK_ECO_RTL) $(BANK_800_BUILD)/6_final.v,$(THREADS),$(BANK_800_BUILD)/equivalence/report.json,$(call equivalence,l3_bank,$(BANK_ECO_RTL),$(BANK_800_BUILD)/6_final.v,$(BANK_800_BUILD)/equivalence,scan_out,scan_en))
+
+picture-bank-800: $(BANK_800_BUILD)/picture.stamp
+$(BANK_800_BUILD)/picture.stamp: $(BANK_800_BUILD)/6_final.stamp FORCE
+	$(call run_stage,picture-bank-800,$@,$(BANK_800_BUILD)/6_final.def $(BANK_FLOW)/picture.tcl,$(THREADS),$(BANK_800_BUILD)/6_final.png,BANK_BUILD=$(BANK_800_BUILD) BANK_PICTURE_STAGE=6_final $(call picture,$(BANK_FLOW)/picture.tcl,$(BANK_800_BUILD)/picture.log) && test -s $(BANK_800_BUILD)/6_final.png)
+
+bank-800: gds-bank-800 views-bank-800 equiv-bank-800 picture-bank-800
+
+# slice
+# The cures start from the ECO slice's copy of the routed top and read the new bank's abstract
+# and its views under coupling. Fill and the hand-off views then run the slice's own scripts on
+# the plain views.
+slice_800_bank = BANK_LEF=$(BANK_800_LEF) BANK_LIB_SLOW=$(word 1,$(BANK_800_LIBS)) \
+  BANK_LIB_TYPICAL=$(word 2,$(BANK_800_LIBS)) BANK_LIB_FAST=$(word 3,$(BANK_800_LIBS))
+slice_800_coupled_bank = BANK_LEF=$(BANK_800_LEF) BANK_LIB_SLOW=$(word 1,$(BANK_800_COUPLED)) \
+  BANK_LIB_FAST=$(word 2,$(BANK_800_COUPLED))
+slice_800_run = SLICE_RESULTS=$(SLICE_800_BUILD) SLICE_REPORTS=$(SLICE_800_BUILD)/reports
+
+route-slice-800: $(SLICE_800_BUILD)/5_3_route.stamp
+$(SLICE_800_BUILD)/5_3_route.stamp: $(SLICE_ECO_BUILD)/6_final.stamp $(SLICE_BUILD)/6_final.stamp \
+  $(foreach corner,slow fast,$(BANK_800_BUILD)/views_coupled_$(corner).stamp) $(BANK_800_BUILD)/views_typical.stamp FORCE
+	$(call run_stage,route-slice-800,$@,$(SLICE_ECO_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def flow/l3_slice_800/eco.tcl flow/coupling_eco.tcl $(BANK_800_LEF) $(BANK_800_COUPLED) $(filter-out $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST),$(slice_views)) $(SLICE_SDC_FILES),$(THREADS) $(SLICE_800_BUDGET) $(SLICE_800_SETUP_MARGIN),$(SLICE_800_BUILD)/5_3_route.odb,mkdir -p $(SLICE_800_BUILD)/reports && $(slice_800_run) $(slice_800_coupled_bank) SLICE_800_START=$(SLICE_ECO_BUILD)/6_final.odb SLICE_800_SIGNED_OFF=$(SLICE_BUILD)/6_final.def SLICE_800_BUDGET=$(SLICE_800_BUDGET) SLICE_800_SETUP_MARGIN=$(SLICE_800_SETUP_MARGIN) $(call layout_slice,flow/l3_slice_800/eco.tcl,$(SLICE_800_BUILD)/5_3_route.log) || { tail -30 $(SLICE_800_BUILD)/5_3_route.log; false; })
+
+final-slice-800: $(SLICE_800_BUILD)/6_final.stamp
+$(SLICE_800_BUILD)/6_final.stamp: $(SLICE_800_BUILD)/5_3_route.stamp FORCE
+	$(call run_stage,final-slice-800,$@,$(SLICE_800_BUILD)/5_3_route.odb $(SLICE_FLOW)/final.tcl $(filter-out $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST),$(slice_views)) $(BANK_800_LEF) $(SLICE_SDC_FILES),$(THREADS),$(SLICE_800_BUILD)/6_final.odb,$(slice_800_run) $(slice_800_bank) $(call layout_slice,$(SLICE_FLOW)/final.tcl,$(SLICE_800_BUILD)/6_final.log) || { tail -30 $(SLICE_800_BUILD)/6_final.log; false; })
+
+slice_800_gds = $(subst $(SLICE_BUILD)/,$(SLICE_800_BUILD)/,$(subst $(BANK_BUILD)/,$(BANK_800_BUILD)/,$(slice_gds)))
+gds-slice-800: $(SLICE_800_BUILD)/6_final_gds.stamp
+$(SLICE_800_BUILD)/6_final_gds.stamp: $(SLICE_800_BUILD)/6_final.stamp $(BANK_800_BUILD)/6_final_gds.stamp $(BANK_800_BUILD)/views_typical.stamp FORCE
+	$(call run_stage,gds-slice-800,$@,$(SLICE_800_BUILD)/6_final.def $(SLICE_FLOW)/gds.py $(BANK_800_BUILD)/6_final.gds $(BANK_800_LEF),$(SLICE_LEFS) $(BANK_CELL_GDS),$(SLICE_800_BUILD)/6_final.gds,$(slice_800_gds) || { tail -20 $(SLICE_800_BUILD)/6_final_gds.log; false; })
+
+slice_800_view_inputs = $(SLICE_800_BUILD)/6_final.odb $(SLICE_FLOW)/views.tcl $(SLICE_VIEWS_SDC) \
+  $(filter-out $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST),$(slice_views)) $(BANK_800_LEF) $(BANK_800_LIBS) $(SLICE_SDC_FILES)
+define slice_800_view
+views-slice-800: $$(SLICE_800_BUILD)/views_$(1).stamp
+$$(SLICE_800_BUILD)/views_$(1).stamp: $$(SLICE_800_BUILD)/6_final.stamp $$(foreach corner,slow typical fast,$$(BANK_800_BUILD)/views_$$(corner).stamp) FORCE
+	$$(call run_stage,views-$(1)-slice-800,$$@,$$(slice_800_view_inputs),$(1) $$(THREADS),$(2),SLICE_VIEW_CORNER=$(1) $$(slice_800_run) $$(slice_800_bank) $$(call layout,$$(SLICE_FLOW)/views.tcl,$$(SLICE_800_BUILD)/views_$(1).log) || { tail -30 $$(SLICE_800_BUILD)/views_$(1).log; false; })
+endef
+$(eval $(call slice_800_view,slow,$(SLICE_800_BUILD)/views/l3_slice_slow.lib))
+$(eval $(call slice_800_view,typical,$(SLICE_800_BUILD)/views/l3_slice_typical.lib $(SLICE_800_BUILD)/views/l3_slice.lef))
+$(eval $(call slice_800_view,fast,$(SLICE_800_BUILD)/views/l3_slice_fast.lib))
+$(eval $(call slice_800_view,constraints,$(SLICE_800_BUILD)/views/l3_slice.spef $(SLICE_800_BUILD)/views/l3_slice.sdc))
+
+picture-slice-800: $(SLICE_800_BUILD)/picture.stamp
+$(SLICE_800_BUILD)/picture.stamp: $(SLICE_800_BUILD)/6_final.stamp FORCE
+	$(call run_stage,picture-slice-800,$@,$(SLICE_800_BUILD)/6_final.def $(SLICE_FLOW)/picture.tcl,$(THREADS),$(SLICE_800_BUILD)/6_final.png,$(slice_800_run) BANK_LEF=$(BANK_800_LEF) SLICE_PICTURE_STAGE=6_final $(call picture,$(SLICE_FLOW)/picture.tcl,$(SLICE_800_BUILD)/picture.log) && test -s $(SLICE_800_BUILD)/6_final.png)
+
+slice-800: gds-slice-800 views-slice-800 picture-slice-800
+
+# the bank's parasitics and constraints for the hand-off
+$(BANK_800_BUILD)/views_handoff.stamp: $(BANK_800_BUILD)/6_final.stamp FORCE
+	$(call run_stage,views-handoff-bank-800,$@,$(BANK_800_BUILD)/6_final.odb $(SLICE_FLOW)/bank_handoff.tcl $(BANK_ECO_LAYOUT_INPUTS),$(THREADS),$(BANK_800_BUILD)/views/l3_bank.spef $(BANK_800_BUILD)/views/l3_bank.sdc,$(call bank_800_layout,$(SLICE_FLOW)/bank_handoff.tcl,$(BANK_800_BUILD)/views_handoff.log) || { tail -30 $(BANK_800_BUILD)/views_handoff.log; false; })
+
+# sign-off of each level
+signoff-bank-800: bank-800
+	signoff run signoff/l3_bank_800.toml --out $(SIGNOFF_BUILD)/l3_bank_800 -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-slice-800: bank-800 slice-800
+	signoff run signoff/l3_slice_800.toml --out $(SIGNOFF_BUILD)/l3_slice_800 -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# the project's checks on the part
+# The 1.0 checks run on the part's folders, with its sign-off runs' parasitics, its bank's views
+# and the production RTL. The floorplan and scan checks read the final layouts, since the ECO
+# keeps the floorplan and the placement of the signed-off levels.
+part_800_settings = BANK_BUILD=$(BANK_800_BUILD) SLICE_BUILD=$(SLICE_800_BUILD) BANK_SIGNOFF=l3_bank_800 SLICE_SIGNOFF=l3_slice_800 \
+  CHECKS_BUILD=$(CHECKS_BUILD)/part_800 $(slice_800_bank) BANK_GDS=$(BANK_800_BUILD)/6_final.gds 'BANK_RTL=$(BANK_ECO_RTL)' \
+  SLICE_CONFIG=signoff/l3_slice_800.toml BANK_FLOORPLAN=$(BANK_BUILD)/2_3_power.odb BANK_PLACED=$(BANK_800_BUILD)/6_final.odb \
+  SLICE_PLACED=$(SLICE_800_BUILD)/6_final.odb COUPLING_VIEWS_DATABASE=$(BANK_800_BUILD)/6_final.odb \
+  'COUPLING_BANK_VIEWS=$(BANK_800_BUILD)/views_coupled' SLICE_SOURCES=$(SLICE_BUILD)/reports/2_power_sources.toml
+part_800_make = $(MAKE) --no-print-directory $(part_800_settings)
+
+# Only check targets take -800, so that no stage of the signed-off levels runs in the part's
+# folders.
+check-%-800: $(BUILD)/eco/sources.stamp FORCE
+	@$(part_800_make) check-$*
+
+# queue depths
+# The part's bench is the ECO's, so its misses stand under depths_800 in the open list.
+check-depths-800: $(BUILD)/eco/sources.stamp
+	@mkdir -p $(BUILD)/depths_800 && sed -n 's/^depths_800:/depths:/p' tb/pending > $(BUILD)/depths_800/misses
+	@$(MAKE) --no-print-directory check-depths slice_design=designs/l3_slice_800.json DEPTH_BUILD=$(BUILD)/depths_800 \
+	  DEPTH_MISSES=$(BUILD)/depths_800/misses \
+	  'BENCH_INCLUDES=$(ECO_SOURCE)/tb/l3_slice_tests.svh $(ECO_SOURCE)/tb/l3_slice_table_tests.svh' \
+	  'BENCH_FLAGS=$(grade_bench_flags)'
+
+# the part's own target
+# As make signoff, every step runs even when one fails. The bank's run comes before the slice's,
+# which reads it, and the checks follow.
+part_800_builds := bank-800 slice-800 $(BANK_800_BUILD)/views_handoff.stamp
+part_800_runs := signoff-bank-800 signoff-slice-800
+part_800_checks := check-floorplan-bank-800 check-floorplan-slice-800 check-scan-bank-800 check-scan-slice-800 \
+  check-xprop-800 check-vt-800 check-flat-timing-800 check-ring-abutment-800 check-ring-coupling-800 \
+  check-coupling-bank-800 check-coupling-800 check-ir-bank-800 check-ir-slice-800 check-power-sources-800 check-depths-800
+PART_800_LOGS := $(BUILD)/signoff_800_logs
+
+release-800:
+	@$(MAKE) --no-print-directory signoff-800 SIGNOFF_FLAGS=--release
+
+signoff-800: $(BUILD)/eco/sources.stamp
+	@failed=""; rm -rf $(PART_800_LOGS); mkdir -p $(PART_800_LOGS); \
+	$(MAKE) --no-print-directory $(part_800_builds) || failed=" builds"; \
+	for step in $(part_800_runs); do \
+	  $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) --record" > $(PART_800_LOGS)/$$step.log 2>&1; echo $$? > $(PART_800_LOGS)/$$step.status; \
+	  grep -E '^(PASS|FAIL|N/A|SIGNOFF|figures)' $(PART_800_LOGS)/$$step.log | sed "s/^/$$step: /"; \
+	  [ "$$(cat $(PART_800_LOGS)/$$step.status)" = 0 ] || failed="$$failed $$step"; \
+	done; \
+	for step in $(part_800_checks); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff-800: failed:$$failed"; exit 1; fi; echo "make signoff-800: all steps passed"
+
+# endpoints that the cures touch
+# Every endpoint in the fan-out of a cell that the slice's cures added or resized is timed flat
+# on the part and on the ECO it started from, in func at both corners with each level's sign-off
+# parasitics, and the two slacks are set side by side. The part's slack must be at least zero.
+TOUCHED_800 = $(CHECKS_BUILD)/part_800/touched
+flat_pair_spef = top $(SIGNOFF_BUILD)/$(1)/parasitics/$(3).spef \
+  $(foreach bank,u_bank_nw u_bank_ne u_bank_sw u_bank_se,$(bank) $(SIGNOFF_BUILD)/$(2)/parasitics/$(3).spef)
+flat_touched = FLAT_TOP=l3_slice FLAT_FUNC_SDC=$(SLICE_SDC) FLAT_MODE=func FLAT_CORNER=$(1) FLAT_NETLISTS="$(2)" \
+  FLAT_SPEF="$(3)" $(4) $(CHECK_LAYOUT) -log $(5) checks/flat_timing.tcl > /dev/null; \
+  grep -q '^endpoint slacks: ' $(5) || { grep -h '^Error' $(5); echo "touched endpoints: no slacks in $(5)"; exit 1; }
+
+.PHONY: check-touched-endpoints-800
+check-touched-endpoints-800:
+	@mkdir -p $(TOUCHED_800)
+	@awk '$$1 == "added" || $$1 == "resized" { print $$2 }' $(SLICE_800_BUILD)/reports/eco_changes.txt > $(TOUCHED_800)/cells
+	@test -s $(TOUCHED_800)/cells || { echo "touched endpoints: no cells of the cures in $(SLICE_800_BUILD)/reports/eco_changes.txt"; exit 1; }
+	@for run in slow:SS fast:FF; do \
+	  IFS=: read corner tag <<< "$$run"; \
+	  $(call flat_touched,$$corner,$(SLICE_800_BUILD)/6_final.v $(BANK_800_BUILD)/6_final.v,$(call flat_pair_spef,l3_slice_800,l3_bank_800,$$tag),FLAT_TOUCHED_CELLS=$(TOUCHED_800)/cells FLAT_ENDPOINT_SLACKS=$(TOUCHED_800)/part.$$corner,$(TOUCHED_800)/part.$$corner.log); \
+	  cut -f1 $(TOUCHED_800)/part.$$corner > $(TOUCHED_800)/endpoints.$$corner; \
+	  $(call flat_touched,$$corner,$(SLICE_ECO_BUILD)/6_final.v $(BANK_ECO_BUILD)/6_final.v,$(call flat_pair_spef,l3_slice_eco,l3_bank_eco,$$tag),FLAT_ENDPOINTS=$(TOUCHED_800)/endpoints.$$corner FLAT_ENDPOINT_SLACKS=$(TOUCHED_800)/eco.$$corner,$(TOUCHED_800)/eco.$$corner.log); \
+	done; \
+	awk -F'\t' 'FNR == 1 { file++ } \
+	  file == 1 { before["setup " $$1] = $$2; before["hold at SS " $$1] = $$3; next } \
+	  file == 2 { after["setup " $$1] = $$2; after["hold at SS " $$1] = $$3; next } \
+	  file == 3 { before["hold at FF " $$1] = $$2; next } \
+	  file == 4 { after["hold at FF " $$1] = $$2; next } \
+	  END { for (key in after) { split(key, words, " "); check = (words[1] == "setup") ? "setup" : words[1] " " words[2] " " words[3]; \
+	      n[check]++; delta = after[key] - before[key]; \
+	      if (!(check in worst) || after[key] < worst[check]) { worst[check] = after[key]; at[check] = key; was[check] = before[key] } \
+	      if (!(check in least) || before[key] < least[check]) least[check] = before[key]; \
+	      if (delta < -1) lost[check]++; if (!(check in most) || delta < most[check]) most[check] = delta; \
+	      if (after[key] < 0) failed++ } \
+	    for (check in n) printf "touched endpoints, %s: %d, worst %.1f ps after against %.1f before (%s, %.1f before), %d lose over 1 ps, largest loss %.1f ps\n", \
+	      check, n[check], 1000 * worst[check], 1000 * least[check], at[check], 1000 * was[check], lost[check], -1000 * most[check]; \
+	    exit failed > 0 }' \
+	  $(TOUCHED_800)/eco.slow $(TOUCHED_800)/part.slow $(TOUCHED_800)/eco.fast $(TOUCHED_800)/part.fast | sort | tee $(TOUCHED_800)/table.txt
