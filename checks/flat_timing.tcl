@@ -111,7 +111,12 @@ if {[info exists ::env(FLAT_TOUCHED_CELLS)] || [info exists ::env(FLAT_ENDPOINTS
       }
       lappend pins {*}[get_pins -of_objects $cell -filter "direction == output"]
     }
-    set endpoints [lmap pin [all_fanout -from $pins -endpoints_only -flat] {get_full_name $pin}]
+    set endpoints {}
+    foreach pin [get_fanout -from $pins -endpoints_only -flat] {
+      if {[string is double -strict [get_property $pin slack_max]]} {
+        lappend endpoints [get_full_name $pin]
+      }
+    }
   } else {
     set channel [open $::env(FLAT_ENDPOINTS)]
     set endpoints [split [string trim [read $channel]] \n]

@@ -3,10 +3,10 @@ Design review
 
 The slice plan was reviewed against the requirements before design work, and
 each fault below was shown with a concrete failing case. A second review of the
-interface rules followed, a third review took the in-flight table, and a
-fourth took the 900 MHz grade. Every
-fix is in the Slice interface or the Slice plan, and no requirement was eased. Bench runs are named by the ``+test=``
-argument of the slice testbench.
+interface rules followed, a third review took the in-flight table, a fourth
+took the 900 MHz grade, and a fifth the signal integrity of the 800 MHz part.
+Every fix is in the Slice interface or the Slice plan, and no requirement was
+eased. Bench runs are named by the ``+test=`` argument of the slice testbench.
 
 Plan review
 -----------
@@ -467,6 +467,100 @@ The review also recomputed figures that hold: the replacement loop at about
 +50.7 ps at 1.111 ns, the bank's port path under its 0.80 ns budget at about
 +26.5 ps, scan shift unaffected at 10 ns, hold independent of the period, the
 hit latency of 9 cycles, and 28.8 GB/s.
+
+Review of the signal integrity of the 800 MHz part
+--------------------------------------------------
+
+The Slice plan's section Signal integrity of the 800 MHz part was reviewed by
+reading alone, from the requirements, the plan and the run records. Each
+finding was worked as a concrete case and the plan was changed as stated. No
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The slice's coupling check timed each bank by its plain view, and the
+       bank's own check allows coupling inside up to the bank's own slack,
+       +165.5 ps on ``l3_bank``'s worst port path. The spine's half of the
+       cured write bus already takes at least 965.5 of 1,212 ps, so a path
+       that the ECO leaves at +10 ps fails with 11 ps of coupling on the
+       bank's ``wr_data`` wires while both checks pass. Hold at FF has the
+       same gap.
+     - serious
+     - The slice's coupling check and the part's cures read bank views
+       written under the same model, so a path across the boundary carries
+       the coupling of both halves.
+     - ``check-coupling`` on ``l3_slice_800`` with the bank's views under
+       coupling, and its spoiled-input case ``coupling-views``, which slows
+       the setup checks of ``wr_data`` in the bank's coupled view
+   * - X2
+     - The abutted ring path was timed plainly only. The coupling check's
+       own spoiled-input case shows 273 ps of coupling on a ``ring_out``
+       half, and each half is held only to zero against its 440 ps budget.
+       A ``ring_in`` run with about 144 ps of coupling then fails the chip
+       while the plain ring check (+417.1 ps) and both slices' coupling
+       checks pass.
+     - serious
+     - The ring check also runs under the model, each ``ring_out`` bit's
+       coupled arrival and slew driving its ``ring_in`` half, on
+       ``l3_slice``, ``l3_slice_800``, ``l3_slice_900`` and the pairs of a
+       1.0 slice and a grade slice at 1.25 ns.
+     - ``check-ring-coupling`` and ``check-ring-mixed``, and the
+       spoiled-input case ``ring-coupling``
+   * - X3
+     - Counted against ``l3_bank_eco``'s 11,740 cells, the part's bank could
+       take 352 more changes on top of the late change's 109, and differ from
+       the signed-off bank in 461 instances (3.9%). One hold buffer on each of
+       the 288 ``wr_data`` and ``wr_check`` inputs would pass that count and
+       make 397 changes against 351.
+     - serious
+     - Changed instances of the part are counted from the signed-off
+       ``l3_bank`` and ``l3_slice``, at most 351 in the bank with the late
+       change included and 1,490 in the slice, and no unchanged cell moves.
+     - sign-off of ``l3_bank_800`` and ``l3_slice_800``, whose ``[frozen]``
+       start is the signed-off layout, and the changed-instance counts of
+       the ECO stages
+   * - X4
+     - The model only adds delay to a late edge, so its figure lies between
+       the plain figure and coupling counted twice by construction. A model
+       that ignored coupling would read the grade's slice at its plain
+       +62.8 ps rather than +10.6 ps at ``request[1].tag[4]`` and still sit
+       inside that bracket. Doubling the coupling of clock nets also moves
+       the capture clocks, so it bounds nothing on paths whose clock wires
+       couple.
+     - serious
+     - The bound doubles the coupling of data nets for setup and leaves it
+       out for hold, with clock nets as extracted, on the cured paths and
+       the 100 worst coupled paths. For a path below the bound each victim's
+       switching window is shown against its aggressors', the bound is taken
+       again with only the overlapping aggressors counted twice, and the
+       comparison fails where the model gives a victim less delay.
+     - run ``coupling_bound``, and its spoiled-input case with plain delays
+       on the cured nets
+   * - X5
+     - The first draft held the part's flat hold at FF to release 1.0's
+       +1.2 ps. Its start, ``l3_slice_eco``, already reads +0.7 ps from
+       ``req_valid`` into ``u_req_in.head_valid``, a path that no cure
+       touches, so ``make signoff-800`` would fail before any cure.
+     - minor
+     - Flat timing at FF must meet hold, and each endpoint that a cure
+       touches is compared with its slack in ``l3_slice_eco``.
+     - ``check-flat-timing`` on the 800 MHz part, and run ``part_800`` with
+       the table of touched endpoints before and after the cures
+
+The review also recomputed figures that hold: 4,464 more cells in the grade's
+slice (54,003 against 49,539), 3% of the slice's 49,686 placed cells at about
+1,490, 1,212 ps and 1,073 ps for the abutted ring at 800 and 900 MHz, and
+about 31 ps between the two grades' trees at SS (528.5 against 497.6 ps),
+within the plain ring margins of +359.5 to +417.1 ps of setup and +136.6 to
++143.8 ps of hold.
 
 Protocol models
 ---------------

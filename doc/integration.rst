@@ -167,6 +167,40 @@ x = 135.0, 145.8, 156.6, 167.4 and 178.2 um.
 The segment takes exactly two cycles through the slice, and its flops are
 neither reset nor gated.
 
+A column of slices runs at the clock of its slowest slice. A 1.0 slice and a
+900 MHz grade slice may abut in either order at 1.25 ns. The project's check
+``check-ring-mixed`` times both orders under the release's constraints, each
+slice on its own layout with its own bank views and its own clock arrival,
+plainly and with the router's coupling-aware delays. It takes both ``clk`` pins
+to see the edge at the same time. Run ``ring_coupling`` read these worst
+slacks.
+
+.. list-table:: Mixed pairs at 1.25 ns, worst slack
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - upper into lower slice
+     - setup at SS, with coupling
+     - hold at FF, with coupling
+     - setup at SS, plain
+     - hold at FF, plain
+   * - ``l3_slice`` into ``l3_slice_900``
+     - 48.8 ps (bit 173)
+     - 95.2 ps (bit 299)
+     - 334.5 ps
+     - 167.8 ps
+   * - ``l3_slice_900`` into ``l3_slice``
+     - 260.8 ps (bit 180)
+     - 60.7 ps (bit 303)
+     - 564.2 ps
+     - 105.9 ps
+
+The plain figures are timed on sign-off's parasitics. A chip tree that
+balances each slice to its own views brings the two ``clk`` pins about 31 ps
+apart at SS, since the two grades' trees differ by that much (528.5 against
+497.6 ps), and every slack above exceeds it. Each layout is extracted alone,
+so couplings across the boundary between two slices are not seen.
+
 Other ports
 ~~~~~~~~~~~
 
@@ -682,6 +716,44 @@ The grade's final slice also meets setup and hold with the router's
 coupling-aware delays, by +10.6 ps and +9.8 ps. Its hand-off files lie under
 ``grade_900`` with the names of the 1.0 files, the bank's budgets and the
 flat timing reports included.
+
+800 MHz part
+------------
+
+The 800 MHz part is the production function at 1.25 ns, ``l3_bank_800``
+inside ``l3_slice_800``. It is the late change of the promotion rule in every
+bank, cured for coupling by a second ECO on the routed databases of
+``l3_bank_eco`` and ``l3_slice_eco``. Its outlines, pins and port budgets are
+those of release 1.0, and the bank's LEF is unchanged, so the slice's four
+placements stand. The netlists, databases, GDS, timing views and parasitics
+of both levels differ from the ECO's.
+
+The hand-off holds the part under ``part_800/l3_bank`` and
+``part_800/l3_slice``, with the same kinds of file as the ECO bank and the
+slice on it, the bank's budgets included. Timing as sign-off times uses the
+plain Liberty views there. For timing with the router's coupling-aware
+delays, the build also holds the bank's views written under coupling, for the
+slow and fast corners, in ``views_coupled`` beside the bank's plain views.
+
+.. list-table:: Figures of the 800 MHz part
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``l3_bank_800``
+     - ``l3_slice_800``
+   * - setup slack at SS and hold slack at FF in ``func``
+     - given in the README
+     - given in the README
+   * - the same with coupling-aware delays
+     - given in the README
+     - given in the README
+   * - changed instances, counted from the signed-off level
+     - given in the README
+     - given in the README
+   * - abutted ring path, plain and with coupling
+     -
+     - given in the README
 
 Estimates
 ---------

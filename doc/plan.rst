@@ -571,11 +571,146 @@ routing and again on the routed layout, so that only paths that fail under
 coupling are sized or buffered. The project's coupling check then times the
 final layout of both grades with the same model.
 
+The bank's own coupling check, added after release 1.1, found the grade's bank
+short under the model by 12.6 ps of setup at SS, at ``u_data.rd_status[1]``,
+and by 2.8 ps of hold at FF. The grade's flow therefore repairs the bank's
+routed layout under coupling as well, with 10 ps of setup margin and 2 ps of
+hold margin, and the grade's slice is built again on that bank. The slice's
+repairs at global routing and on the routed layout read the bank's views
+written under coupling, so that a path into or out of a bank carries both
+halves' coupling. At global routing the slice repairs hold under coupling with
+no margin. Coupled hold slack already allows for crosstalk, and the 10 ps
+margin there was paid twice, about 440 hold buffers for 0.5 ps of coupled hold
+(run ``grade_900_skew_hold``). Release 1.0's levels are built as before.
+
 The ring between two abutted slices is one path of this design's own halves,
 stage 2 to ``ring_out`` in one slice and ``ring_in`` to stage 1 in the next.
 Both must fit in one period less the setup uncertainty, 1,073 ps at 900 MHz,
 and hold at FF, which no single slice's sign-off sees. The project's ring check
 times that path on both grades.
+
+Signal integrity of the 800 MHz part
+------------------------------------
+
+The sign-off timer applies no crosstalk. The project's coupling check stands
+beside it and times each final layout with the router's coupling-aware delays,
+which put a late edge off and bring an early edge sooner by the share of its
+net's capacitance that couples to neighbours switching at the same time. These
+delays are the router's own estimate and not a sign-off analysis. Release
+1.0's slice reads +80.4 ps of setup at SS in sign-off, and -253.9 ps under the
+model with the banks read as views written under the same model, with -13.9 ps
+of hold at FF. The setup failures lie on the write bus into the north banks,
+about 480 um of M5 and M3 beside its own bits through seven repeaters, and the
+hold failures on scan inputs of the write buffer. ``l3_slice_eco`` has the same
+top and reads the same. Both stand in the open list as items of release 1.0,
+whose layouts stay as signed off.
+
+The 800 MHz part is the production function, ``l3_bank_800`` inside
+``l3_slice_800``. A second scripted ECO makes it on the routed databases of
+``l3_bank_eco`` and ``l3_slice_eco``, so that the part meets the coupling check
+without a new layout. The ECO bank itself misses hold at FF by 4.3 ps under
+the model, so the part has a bank of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.0 ECO
+     - 800 MHz part
+   * - configurations
+     - ``l3_bank_eco``, ``l3_slice_eco``
+     - ``l3_bank_800``, ``l3_slice_800``
+   * - database
+     - the late change on the signed-off layouts
+     - a second ECO on the routed databases of ``l3_bank_eco`` and
+       ``l3_slice_eco``
+   * - limits
+     - the locked limits of release 1.0, at 1.25 ns
+     - the same
+   * - coupling check, setup at SS and hold at FF
+     - bank +77.4 ps and -4.3 ps, slice -253.9 ps and -13.9 ps, open
+     - at least 0 ps on both levels, across the bank boundary and across the
+       abutted ring
+   * - changed instances, counted from the signed-off ``l3_bank`` and
+       ``l3_slice``
+     - 109 in the bank
+     - at most 351 in the bank with the late change's 109, and at most 1,490
+       in the slice (3% of its 49,686 placed cells)
+   * - cells that no change touches
+     - keep their places
+     - keep their places
+
+Cures
+~~~~~
+
+Each failing net is cured at its cause, and the cures are tried in this order.
+
+#. Routing alone. The victim, or the bits beside it, are routed again apart at
+   double spacing, or moved to another layer, where the tracks of the cut
+   allow. M5 and M7 run near 80% across the spine.
+#. The victim's driver, resized in place.
+#. A repeater on the victim.
+#. Last, the router's own cure, on the named nets only.
+
+The blanket cure that release 1.0 turned off stays off. The ECO moves no cell
+that it does not change, and the part's netlists are proven equal to the
+production RTL. Flat timing at FF must meet hold, and each endpoint that a cure
+touches is compared with its slack in ``l3_slice_eco``. The ECO slice already
+has only +0.7 ps of hold at FF from ``req_valid`` into ``u_req_in.head_valid``,
+a path that no cure touches, so the part is not held to release 1.0's figure.
+
+Both halves of a boundary path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coupling check also times each bank's final layout flat inside, with its
+own constraints and port budgets, setup at SS and hold at FF, for ``l3_bank``,
+``l3_bank_eco``, ``l3_bank_900`` and ``l3_bank_800``. That check allows the
+bank's half of a path all of the bank's own slack, which the spine's half of a
+path into the bank may already have taken. The slice's check and the slice's
+cures therefore read bank views written from the bank's final layout under the
+same model, and a path across the boundary carries the coupling of both halves.
+
+The ring under coupling
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each half of the abutted ring path is held only to zero against its 440 ps
+budget, and the coupling check's spoiled-input case shows 273 ps of coupling on
+a ``ring_out`` half. The ring check therefore also times the slice's own
+``ring_out`` into its own ``ring_in`` under the model, each ``ring_out`` bit's
+coupled arrival and slew driving its ``ring_in`` half. A column of slices runs
+at the clock of its slowest slice, and a grade slice may take a 1.0 slice's
+place, although the two trees differ by about 31 ps at SS. Both orders of such
+a pair are timed under the model at 1.25 ns, a 1.0 slice into a grade slice and
+the reverse, each slice with its own clock arrival.
+
+Bounding the model
+~~~~~~~~~~~~~~~~~~
+
+The cures and the check read the same model, so the model is bounded once by
+the sign-off timer. On sign-off's parasitics of each final layout, the timer
+times the cured paths and the 100 worst coupled paths with the coupling
+capacitance of data nets counted twice for setup and not at all for hold. Clock
+nets keep their coupling as extracted, since doubling it would also move the
+capture clocks and bound nothing. This bound ignores timing windows, and for
+setup the model, which only adds delay to a late edge, lies between it and the
+plain figure by construction. For each path below zero under the bound, the run
+record ``coupling_bound`` shows each victim's switching window against those of
+its aggressors.
+The bound is then taken again with only the aggressors whose windows overlap
+the victim's counted twice, and the comparison fails wherever the model gives a
+victim less delay than this refined bound.
+
+Targets
+~~~~~~~
+
+``make signoff`` stays release 1.0, and ``make signoff-900`` release 1.1, or
+its successor now that the grade's bank has changed. ``make signoff-800`` signs
+off the 800 MHz part, with its own rows in the open list and its own column in
+the README, so that an open item of the part leaves release 1.0 and the grade
+as signed off. For the part's slacks under the model, its changed-instance
+counts and each touched endpoint's slack before and after the cures, see the
+run record ``part_800``.
 
 Derived sizes and margins
 -------------------------

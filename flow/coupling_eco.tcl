@@ -56,9 +56,15 @@ proc worst_coupled {check} {
   get_property [lindex $ends 0] slack
 }
 
+# An end fails below the ECO's target slack for setup or hold, which the stage may set above zero
+# to keep in hand what a check in sessions of one corner reads otherwise.
+if {![info exists eco_target]} {
+  set eco_target {max 0 min 0}
+}
 proc failing_ends {check} {
   set scene [dict get {max slow min fast} $check]
-  find_timing_paths -path_delay $check -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1
+  find_timing_paths -path_delay $check -scenes $scene -slack_max [dict get $::eco_target $check] \
+    -group_path_count 100000 -endpoint_path_count 1
 }
 
 proc figures {label} {
@@ -66,8 +72,8 @@ proc figures {label} {
   set hold [worst_coupled min]
   set setup_ends [llength [failing_ends max]]
   set hold_ends [llength [failing_ends min]]
-  puts [format "%s: setup %.1f ps at SS with %d ends below zero, hold %.1f ps at FF with %d" \
-    $label $setup $setup_ends $hold $hold_ends]
+  puts [format "%s: setup %.1f ps at SS with %d ends below %g ps, hold %.1f ps at FF with %d below %g ps" \
+    $label $setup $setup_ends [dict get $::eco_target max] $hold $hold_ends [dict get $::eco_target min]]
   dict create setup $setup hold $hold setup_ends $setup_ends hold_ends $hold_ends
 }
 
@@ -140,7 +146,7 @@ proc victims {check least} {
 # The router may also move neighbours out of the way.
 proc route_apart {nets} {
   if {[catch {$::block findNonDefaultRule double_spacing} rule] || $rule eq "NULL"} {
-    create_ndr -name double_spacing -spacing *2
+    create_ndr -name double_spacing -spacing *2 -width *1
   }
   foreach name $nets {
     assign_ndr -ndr double_spacing -net $name
@@ -371,4 +377,71 @@ proc victim_repeaters {cell limit} {
     if {!$batch} break
   }
   return $added
+}
+
+# cures by net
+# One line for each cell that the cures added or resized since the ECO's start: the kind of cure,
+# the cells before and after, the net that it drives, that net's wire and coupled capacitance, and
+# its three largest aggressors, from the last extraction.
+proc write_cures {start changes file} {
+  set channel [open $changes]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set output [open $file w]
+  puts $output [join {cure cell before after net wire_ff coupled_ff aggressors} \t]
+  foreach line $lines {
+    set words [split $line]
+    switch [lindex $words 0] {
+      added {
+        lassign $words - name after
+        set before ""
+        set cure [expr {[string match coupling_repeater* $name] ? "repeater" : "hold buffer"}]
+      }
+      resized {
+        lassign $words - name before after
+        set cure [expr {[regsub {_ASAP7_75t_.*} $before {}] eq [regsub {_ASAP7_75t_.*} $after {}] ? "threshold voltage" : "size"}]
+      }
+      default continue
+    }
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || ([dict exists $start $name] && [lindex [dict get $start $name] 0] eq $after)} continue
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [[$iterm getNet] getName]
+      }
+    }
+    if {$net eq ""} continue
+    if {[catch {net_couplings $net} listing]} {
+      puts $output [join [list $cure $name $before $after $net "" "" "no couplings listed"] \t]
+      continue
+    }
+    set aggressors [lmap pair [lrange [lsort -real -decreasing -index 1 [dict get $listing neighbours]] 0 2] {
+      format "%s %.2f" {*}$pair
+    }]
+    puts $output [join [list $cure $name $before $after $net [dict get $listing wire] [dict get $listing coupled] [join $aggressors ", "]] \t]
+  }
+  close $output
+}
+
+# fill
+# Decap and filler cells change the extracted couplings by some picoseconds, so the cures are
+# judged with fill in place, as the final layout has it. It goes again before cells are placed.
+proc add_fill {} {
+  set fillers {}
+  foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  global_connect
+}
+
+proc remove_fill {} {
+  foreach inst [$::block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
 }

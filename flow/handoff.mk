@@ -22,13 +22,19 @@ grade_flat_reports = $(if $(GRADE_CHECKS),$(foreach run,$(flat_runs),$(GRADE_CHE
 grade_files = $(if $(GRADE_BANK_BUILD),$(call level_files,l3_bank,$(GRADE_BANK_BUILD),grade_900/l3_bank)) \
   $(if $(GRADE_SLICE_BUILD),$(call level_files,l3_slice,$(GRADE_SLICE_BUILD),grade_900/l3_slice)) $(grade_flat_reports)
 
+# The 800 MHz part's include sets PART_800_BANK_BUILD and PART_800_SLICE_BUILD, and its levels
+# go under part_800 in the hand-off.
+part_800_files = $(if $(PART_800_BANK_BUILD),$(call level_files,l3_bank,$(PART_800_BANK_BUILD),part_800/l3_bank)) \
+  $(if $(PART_800_SLICE_BUILD),$(call level_files,l3_slice,$(PART_800_SLICE_BUILD),part_800/l3_slice))
+
 # ECO inputs
 # The ECO include sets ECO_BANK_BUILD and ECO_SLICE_BUILD and adds the targets that build
 # their files to this rule, which has no recipe here so that a plain rule there can extend it.
 # With neither variable set the hand-off holds the closed design alone.
-.PHONY: handoff eco-handoff-inputs grade-handoff-inputs
+.PHONY: handoff eco-handoff-inputs grade-handoff-inputs part-800-handoff-inputs
 eco-handoff-inputs:
 grade-handoff-inputs:
+part-800-handoff-inputs:
 
 # The bank's partition budgets are the clock and the port delays of the bank's own constraints,
 # taken from the constraints that its hand-off session wrote behind the tree. Their reference
@@ -36,7 +42,8 @@ grade-handoff-inputs:
 # mean arrival, as in the bank's sign-off.
 budget_commands = ^(current_design|create_clock|set_clock_uncertainty|set_propagated_clock|set_input_delay|set_output_delay)( |$$)
 
-handoff: gds-bank views-bank $(BANK_BUILD)/views_handoff.stamp gds-slice views-slice eco-handoff-inputs grade-handoff-inputs
+handoff: gds-bank views-bank $(BANK_BUILD)/views_handoff.stamp gds-slice views-slice eco-handoff-inputs grade-handoff-inputs \
+  part-800-handoff-inputs
 	$(if $(strip $(HANDOFF)),,$(error HANDOFF is empty))
 	@missing=0; \
 	for pair in $(closed_files); do \
@@ -47,6 +54,9 @@ handoff: gds-bank views-bank $(BANK_BUILD)/views_handoff.stamp gds-slice views-s
 	done; \
 	for pair in $(grade_files); do \
 	  [ -s $${pair%%:*} ] || { echo "handoff: no file of the 900 MHz grade $${pair%%:*}"; missing=1; }; \
+	done; \
+	for pair in $(part_800_files); do \
+	  [ -s $${pair%%:*} ] || { echo "handoff: no file of the 800 MHz part $${pair%%:*}"; missing=1; }; \
 	done; \
 	test $$missing = 0
 
@@ -64,12 +74,13 @@ handoff: gds-bank views-bank $(BANK_BUILD)/views_handoff.stamp gds-slice views-s
 
 # copy into a fresh folder
 	rm -rf $(HANDOFF).new
-	@for pair in $(closed_files) $(eco_files) $(grade_files); do \
+	@for pair in $(closed_files) $(eco_files) $(grade_files) $(part_800_files); do \
 	  mkdir -p $(HANDOFF).new/$$(dirname $${pair#*:}) && cp $${pair%%:*} $(HANDOFF).new/$${pair#*:} || exit 1; \
 	done
 
 # partition budgets of each bank
-	@for folder in l3_bank $(if $(ECO_BANK_BUILD),eco/l3_bank) $(if $(GRADE_BANK_BUILD),grade_900/l3_bank); do \
+	@for folder in l3_bank $(if $(ECO_BANK_BUILD),eco/l3_bank) $(if $(GRADE_BANK_BUILD),grade_900/l3_bank) \
+	  $(if $(PART_800_BANK_BUILD),part_800/l3_bank); do \
 	  grep -E '$(budget_commands)' $(HANDOFF).new/$$folder/l3_bank.sdc > $(HANDOFF).new/$$folder/l3_bank_budgets.sdc; \
 	  grep -q '^set_input_delay' $(HANDOFF).new/$$folder/l3_bank_budgets.sdc && \
 	  grep -q '^set_output_delay' $(HANDOFF).new/$$folder/l3_bank_budgets.sdc || \

@@ -4,9 +4,13 @@ SLICE_800_BUILD := $(BUILD)/l3_slice_800
 # The 800 MHz part is the production function, l3_bank_eco inside l3_slice_eco, cured for
 # coupling by a second ECO on both routed databases. Changes are counted from the signed-off
 # l3_bank and l3_slice. The bank's cures come first, since the slice's are timed with the new
-# bank's views written under coupling.
+# bank's views written under coupling. The slice's cures aim 2 ps above zero for setup and 4 ps
+# for hold, since its stage times both corners in one session, which read hold up to 3.3 ps
+# better than the coupling check's sessions of one corner each. A setup target of 3 ps took the
+# slice past its budget of changes.
 SLICE_800_BUDGET ?= 1490
-SLICE_800_SETUP_MARGIN ?= 5
+SLICE_800_SETUP_MARGIN ?= 3
+SLICE_800_TARGET ?= 2 4
 
 # bank
 bank_800_layout = BANK_BUILD=$(BANK_800_BUILD) $(call layout,$(1),$(2))
@@ -75,7 +79,7 @@ slice_800_run = SLICE_RESULTS=$(SLICE_800_BUILD) SLICE_REPORTS=$(SLICE_800_BUILD
 route-slice-800: $(SLICE_800_BUILD)/5_3_route.stamp
 $(SLICE_800_BUILD)/5_3_route.stamp: $(SLICE_ECO_BUILD)/6_final.stamp $(SLICE_BUILD)/6_final.stamp \
   $(foreach corner,slow fast,$(BANK_800_BUILD)/views_coupled_$(corner).stamp) $(BANK_800_BUILD)/views_typical.stamp FORCE
-	$(call run_stage,route-slice-800,$@,$(SLICE_ECO_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def flow/l3_slice_800/eco.tcl flow/coupling_eco.tcl $(BANK_800_LEF) $(BANK_800_COUPLED) $(filter-out $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST),$(slice_views)) $(SLICE_SDC_FILES),$(THREADS) $(SLICE_800_BUDGET) $(SLICE_800_SETUP_MARGIN),$(SLICE_800_BUILD)/5_3_route.odb,mkdir -p $(SLICE_800_BUILD)/reports && $(slice_800_run) $(slice_800_coupled_bank) SLICE_800_START=$(SLICE_ECO_BUILD)/6_final.odb SLICE_800_SIGNED_OFF=$(SLICE_BUILD)/6_final.def SLICE_800_BUDGET=$(SLICE_800_BUDGET) SLICE_800_SETUP_MARGIN=$(SLICE_800_SETUP_MARGIN) $(call layout_slice,flow/l3_slice_800/eco.tcl,$(SLICE_800_BUILD)/5_3_route.log) || { tail -30 $(SLICE_800_BUILD)/5_3_route.log; false; })
+	$(call run_stage,route-slice-800,$@,$(SLICE_ECO_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def flow/l3_slice_800/eco.tcl flow/coupling_eco.tcl $(BANK_800_LEF) $(BANK_800_COUPLED) $(filter-out $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST),$(slice_views)) $(SLICE_SDC_FILES),$(THREADS) $(SLICE_800_BUDGET) $(SLICE_800_SETUP_MARGIN) $(SLICE_800_TARGET),$(SLICE_800_BUILD)/5_3_route.odb,mkdir -p $(SLICE_800_BUILD)/reports && $(slice_800_run) $(slice_800_coupled_bank) SLICE_800_START=$(SLICE_ECO_BUILD)/6_final.odb SLICE_800_SIGNED_OFF=$(SLICE_BUILD)/6_final.def SLICE_800_BUDGET=$(SLICE_800_BUDGET) SLICE_800_SETUP_MARGIN=$(SLICE_800_SETUP_MARGIN) SLICE_800_TARGET='$(SLICE_800_TARGET)' $(call layout_slice,flow/l3_slice_800/eco.tcl,$(SLICE_800_BUILD)/5_3_route.log) || { tail -30 $(SLICE_800_BUILD)/5_3_route.log; false; })
 
 final-slice-800: $(SLICE_800_BUILD)/6_final.stamp
 $(SLICE_800_BUILD)/6_final.stamp: $(SLICE_800_BUILD)/5_3_route.stamp FORCE
@@ -107,6 +111,11 @@ slice-800: gds-slice-800 views-slice-800 picture-slice-800
 # the bank's parasitics and constraints for the hand-off
 $(BANK_800_BUILD)/views_handoff.stamp: $(BANK_800_BUILD)/6_final.stamp FORCE
 	$(call run_stage,views-handoff-bank-800,$@,$(BANK_800_BUILD)/6_final.odb $(SLICE_FLOW)/bank_handoff.tcl $(BANK_ECO_LAYOUT_INPUTS),$(THREADS),$(BANK_800_BUILD)/views/l3_bank.spef $(BANK_800_BUILD)/views/l3_bank.sdc,$(call bank_800_layout,$(SLICE_FLOW)/bank_handoff.tcl,$(BANK_800_BUILD)/views_handoff.log) || { tail -30 $(BANK_800_BUILD)/views_handoff.log; false; })
+
+# hand-off of the part
+PART_800_BANK_BUILD := $(BANK_800_BUILD)
+PART_800_SLICE_BUILD := $(SLICE_800_BUILD)
+part-800-handoff-inputs: bank-800 $(BANK_800_BUILD)/views_handoff.stamp slice-800
 
 # sign-off of each level
 signoff-bank-800: bank-800
@@ -147,7 +156,8 @@ part_800_builds := bank-800 slice-800 $(BANK_800_BUILD)/views_handoff.stamp
 part_800_runs := signoff-bank-800 signoff-slice-800
 part_800_checks := check-floorplan-bank-800 check-floorplan-slice-800 check-scan-bank-800 check-scan-slice-800 \
   check-xprop-800 check-vt-800 check-flat-timing-800 check-ring-abutment-800 check-ring-coupling-800 \
-  check-coupling-bank-800 check-coupling-800 check-ir-bank-800 check-ir-slice-800 check-power-sources-800 check-depths-800
+  check-coupling-bank-800 check-coupling-800 check-touched-endpoints-800 check-ir-bank-800 check-ir-slice-800 \
+  check-power-sources-800 check-depths-800
 PART_800_LOGS := $(BUILD)/signoff_800_logs
 
 release-800:
@@ -198,6 +208,6 @@ check-touched-endpoints-800:
 	      if (delta < -1) lost[check]++; if (!(check in most) || delta < most[check]) most[check] = delta; \
 	      if (after[key] < 0) failed++ } \
 	    for (check in n) printf "touched endpoints, %s: %d, worst %.1f ps after against %.1f before (%s, %.1f before), %d lose over 1 ps, largest loss %.1f ps\n", \
-	      check, n[check], 1000 * worst[check], 1000 * least[check], at[check], 1000 * was[check], lost[check], -1000 * most[check]; \
+	      check, n[check], worst[check], least[check], at[check], was[check], lost[check], -most[check]; \
 	    exit failed > 0 }' \
 	  $(TOUCHED_800)/eco.slow $(TOUCHED_800)/part.slow $(TOUCHED_800)/eco.fast $(TOUCHED_800)/part.fast | sort | tee $(TOUCHED_800)/table.txt

@@ -14,10 +14,11 @@ switch [file rootname [file tail $script]] {
   place {
     check_run {placement power_grid clocked timed}
   }
-  detailed_route {
-    # As below. The technology LEF also gives M5 and Pad density limits, which no step of the
-    # router keeps (DRT-9890); the bank gets no metal fill. The routed repair's antenna check
-    # finds no antenna rule in the kit's LEF (ANT-9700); sign-off checks antennas itself.
+  detailed_route - eco {
+    # As below, and the same for the 800 MHz part's ECO stages. The technology LEF also gives M5
+    # and Pad density limits, which no step of the router keeps (DRT-9890); the bank gets no
+    # metal fill. The routed repair's antenna check finds no antenna rule in the kit's LEF
+    # (ANT-9700); sign-off checks antennas itself.
     check_run -allow {STA-1122 STA-1556 GRT-0041 DRT-9890 ANT-9700} {placement power_grid clocked timed}
   }
   clock_tree - global_route - final {

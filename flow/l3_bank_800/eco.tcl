@@ -74,6 +74,7 @@ if {[dict get $plain_after setup] < 0 || [dict get $plain_after hold] < 0} {
 }
 
 set counts [count_changes $start $signed_off $eco_reports/eco_changes.txt]
+write_cures $start $eco_reports/eco_changes.txt $eco_reports/eco_cures.tsv
 if {[dict get $counts total] > 351 || [dict get $counts moved] > 0} {
   error "the cures change [dict get $counts total] instances and move [dict get $counts moved]"
 }

@@ -9,17 +9,11 @@ set eco_rules $platform/rcx_patterns.rules
 set eco_layers {M2 M7}
 set eco_reports $::env(SLICE_REPORTS)
 set budget $::env(SLICE_800_BUDGET)
+set eco_target [dict create max [lindex $::env(SLICE_800_TARGET) 0] min [lindex $::env(SLICE_800_TARGET) 1]]
 source flow/coupling_eco.tcl
 set start [inventory]
 set signed_off [def_cells $::env(SLICE_800_SIGNED_OFF)]
 
-# fill
-# It goes now and is placed again by the final stage.
-foreach inst [$block getInsts] {
-  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-  }
-}
 foreach category [$block getMarkerCategories] {
   if {[$category getName] eq "Global route"} {
     odb::dbMarkerCategory_destroy $category
@@ -56,17 +50,19 @@ close_trial $kept
 puts "routing apart [expr {$kept ? {kept} : {taken back}}] on [llength $apart] nets"
 
 # cures 2 and 3, in rounds
-# Each round resizes drivers in place, with a margin for the wires to come (half of it after the
-# first round, since the wires then change less), makes hold victims'
-# drivers slower, adds repeaters within what is left of the budget, with room kept for hold
-# buffers, and hold buffers, then places the new cells and routes the nets they touch. A further
-# round starts from the extracted wires while ends still fail, three rounds at most.
+# Each round resizes drivers in place, with a margin for the wires to come (the target slack
+# after the first round, since the wires then change less), and makes hold victims' drivers
+# slower. With the fill taken out, it adds repeaters within what is left of the budget, with room
+# kept for hold buffers, and hold buffers, places the new cells, fills again and routes the nets
+# that the new cells touch. A further round starts from the extracted wires while ends still
+# fail, three rounds at most.
 for {set round 1} {$round <= 3} {incr round} {
   set reference [inventory]
-  resize_in_place [expr {$round == 1 ? $::env(SLICE_800_SETUP_MARGIN) : $::env(SLICE_800_SETUP_MARGIN) / 2.0}] [expr {$round == 1 ? 2 : 1}]
+  resize_in_place [expr {$round == 1 ? $::env(SLICE_800_SETUP_MARGIN) : [dict get $eco_target max]}] [expr {$round == 1 ? 2 : 1}]
   set slower [slower_drivers $hold_victims]
   figures "with coupling, round $round, drivers resized, $slower made slower for hold"
 
+  remove_fill
   set statuses [lock_cells]
   set used [dict get [count_changes $start $signed_off $eco_reports/eco_changes_round$round.txt] total]
   set repeaters [victim_repeaters BUFx4_ASAP7_75t_SL [expr {$budget - $used - 60}]]
@@ -76,6 +72,7 @@ for {set round 1} {$round <= 3} {incr round} {
   place_changes $start $statuses
   set touched [touched_nets $reference]
   puts "round $round: nets routed again: [llength $touched]"
+  add_fill
   reroute $touched
   set after [figures "with coupling, after round $round"]
   if {[dict get $after setup_ends] == 0 && [dict get $after hold_ends] == 0} break
@@ -89,6 +86,7 @@ if {[dict get $plain_after setup] < 0 || [dict get $plain_after hold] < 0} {
 }
 
 set counts [count_changes $start $signed_off $eco_reports/eco_changes.txt]
+write_cures $start $eco_reports/eco_changes.txt $eco_reports/eco_cures.tsv
 if {[dict get $counts total] > $budget || [dict get $counts moved] > 0} {
   error "the cures change [dict get $counts total] instances and move [dict get $counts moved]"
 }
