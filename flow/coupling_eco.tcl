@@ -248,7 +248,8 @@ proc touched_nets {reference} {
 
 # changes
 # Counted from the signed-off layout by name and cell, and checked against the ECO's start for
-# cells that kept their cell but moved.
+# cells that kept their cell but moved. A cell resized to a wider master may be legalized beside
+# its old place, and those are listed apart, in resized_moved.
 proc count_changes {start signed_off file} {
   set now [inventory]
   set counts {added 0 removed 0 resized 0}
@@ -270,11 +271,15 @@ proc count_changes {start signed_off file} {
     }
   }
   set moved 0
+  set ::resized_moved {}
   dict for {name cell} $start {
-    if {[dict exists $now $name] && [lindex [dict get $now $name] 0] eq [lindex $cell 0] &&
-        [lrange [dict get $now $name] 1 2] ne [lrange $cell 1 2]} {
+    if {![dict exists $now $name] || [lrange [dict get $now $name] 1 2] eq [lrange $cell 1 2]} continue
+    if {[lindex [dict get $now $name] 0] eq [lindex $cell 0]} {
       incr moved
       puts $channel "moved $name"
+    } else {
+      lappend ::resized_moved $name
+      puts $channel "resized and moved $name"
     }
   }
   set total [tcl::mathop::+ {*}[dict values $counts]]
@@ -381,8 +386,9 @@ proc victim_repeaters {cell limit} {
 
 # cures by net
 # One line for each cell that the cures added or resized since the ECO's start: the kind of cure,
-# the cells before and after, the net that it drives, that net's wire and coupled capacitance, and
-# its three largest aggressors, from the last extraction.
+# the cells before and after, the victim net (the one that a resized cell or a repeater drives,
+# or the one ahead of a hold buffer), that net's wire and coupled capacitance, and its three
+# largest aggressors, from the last extraction.
 proc write_cures {start changes file} {
   set channel [open $changes]
   set lines [split [string trim [read $channel]] \n]
@@ -407,7 +413,8 @@ proc write_cures {start changes file} {
     if {$inst eq "NULL" || ([dict exists $start $name] && [lindex [dict get $start $name] 0] eq $after)} continue
     set net ""
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set side [expr {$cure eq "hold buffer" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {$side && [$iterm getNet] ne "NULL"} {
         set net [[$iterm getNet] getName]
       }
     }

@@ -157,7 +157,7 @@ part_800_runs := signoff-bank-800 signoff-slice-800
 part_800_checks := check-floorplan-bank-800 check-floorplan-slice-800 check-scan-bank-800 check-scan-slice-800 \
   check-xprop-800 check-vt-800 check-flat-timing-800 check-ring-abutment-800 check-ring-coupling-800 \
   check-coupling-bank-800 check-coupling-800 check-touched-endpoints-800 check-ir-bank-800 check-ir-slice-800 \
-  check-power-sources-800 check-depths-800
+  check-power-sources-800 check-frozen-800 check-case-frozen-800 check-depths-800
 PART_800_LOGS := $(BUILD)/signoff_800_logs
 
 release-800:
@@ -211,3 +211,34 @@ check-touched-endpoints-800:
 	      check, n[check], worst[check], least[check], at[check], was[check], lost[check], -most[check]; \
 	    exit failed > 0 }' \
 	  $(TOUCHED_800)/eco.slow $(TOUCHED_800)/part.slow $(TOUCHED_800)/eco.fast $(TOUCHED_800)/part.fast | sort | tee $(TOUCHED_800)/table.txt
+
+# generated exceptions of the frozen placement
+# Sign-off holds every cell of the signed-off slice in place, resized ones too. The slice's ECO
+# stage lists the resized cells that legalization moved, and the lines between the part's
+# configuration's markers must equal that list.
+SLICE_800_CONFIG := signoff/l3_slice_800.toml
+SLICE_800_MOVED = $(SLICE_800_BUILD)/reports/eco_moved_cells.toml
+generated_moved = sed -n '/^\# begin generated moved cells/,/^\# end generated moved cells/p' $(1) | grep -v '^\#'
+.PHONY: check-frozen-800 update-frozen-800 check-case-frozen-800
+check-frozen-800:
+	@mkdir -p $(CHECKS_BUILD)/part_800
+	@$(call present,$(SLICE_800_CONFIG)) && $(call present,$(SLICE_800_MOVED)) && \
+	$(call generated_moved,$(SLICE_800_CONFIG)) > $(CHECKS_BUILD)/part_800/moved_cells.toml; \
+	cells=$$(grep -c '^  "' $(SLICE_800_MOVED)); \
+	if cmp -s $(CHECKS_BUILD)/part_800/moved_cells.toml $(SLICE_800_MOVED); then \
+	  echo "moved cells: the configuration's $$cells exceptions equal the ECO stage's list"; \
+	else \
+	  differing=$$(diff $(CHECKS_BUILD)/part_800/moved_cells.toml $(SLICE_800_MOVED) | grep -c '^[<>]'); \
+	  echo "moved cells: $$differing lines of $(SLICE_800_CONFIG) differ from the ECO stage's list"; exit 1; \
+	fi
+
+update-frozen-800:
+	@$(call present,$(SLICE_800_MOVED)) && \
+	awk -v list=$(SLICE_800_MOVED) '/^\# begin generated moved cells/ { block = 1 } \
+	  block && /^\# end generated moved cells/ { while ((getline line < list) > 0) print line; block = 0 } \
+	  !block || /^\#/ { print }' $(SLICE_800_CONFIG) > $(SLICE_800_CONFIG).new && mv $(SLICE_800_CONFIG).new $(SLICE_800_CONFIG)
+
+# The configuration with one exception dropped.
+check-case-frozen-800:
+	@$(call case_input,frozen-800,$(call edited_copy,tests/cases/frozen_800_exception_dropped.sed,$(SLICE_800_CONFIG),$(CASES_BUILD)/frozen-800/l3_slice_800.toml))
+	@$(call case_check,frozen-800,check-frozen-800 SLICE_800_CONFIG=$(CASES_BUILD)/frozen-800/l3_slice_800.toml,[0-9]+ lines of [^ ]+ differ from the ECO stage.s list)

@@ -87,6 +87,17 @@ if {[dict get $plain_after setup] < 0 || [dict get $plain_after hold] < 0} {
 
 set counts [count_changes $start $signed_off $eco_reports/eco_changes.txt]
 write_cures $start $eco_reports/eco_changes.txt $eco_reports/eco_cures.tsv
+
+# Sign-off holds every cell of the signed-off layout in place, resized ones too, so the resized
+# cells that legalization moved are written as the list of exceptions for the part's
+# configuration, which make update-frozen-800 copies in.
+set channel [open $eco_reports/eco_moved_cells.toml w]
+puts $channel "except = \["
+foreach name [lsort $::resized_moved] {
+  puts $channel "  \"[string map {\\ {}} $name]\","
+}
+puts $channel "\]"
+close $channel
 if {[dict get $counts total] > $budget || [dict get $counts moved] > 0} {
   error "the cures change [dict get $counts total] instances and move [dict get $counts moved]"
 }
