@@ -77,7 +77,7 @@ slice_800_coupled_bank = BANK_LEF=$(BANK_800_LEF) BANK_LIB_SLOW=$(word 1,$(BANK_
 slice_800_run = SLICE_RESULTS=$(SLICE_800_BUILD) SLICE_REPORTS=$(SLICE_800_BUILD)/reports
 
 route-slice-800: $(SLICE_800_BUILD)/5_3_route.stamp
-$(SLICE_800_BUILD)/5_3_route.stamp: $(SLICE_ECO_BUILD)/6_final.stamp $(SLICE_BUILD)/6_final.stamp \
+$(SLICE_800_BUILD)/5_3_route.stamp: $(SLICE_BUILD)/6_final.stamp $(SLICE_ECO_BUILD)/6_final.stamp \
   $(foreach corner,slow fast,$(BANK_800_BUILD)/views_coupled_$(corner).stamp) $(BANK_800_BUILD)/views_typical.stamp FORCE
 	$(call run_stage,route-slice-800,$@,$(SLICE_ECO_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def flow/l3_slice_800/eco.tcl flow/coupling_eco.tcl $(BANK_800_LEF) $(BANK_800_COUPLED) $(filter-out $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST),$(slice_views)) $(SLICE_SDC_FILES),$(THREADS) $(SLICE_800_BUDGET) $(SLICE_800_SETUP_MARGIN) $(SLICE_800_TARGET),$(SLICE_800_BUILD)/5_3_route.odb,mkdir -p $(SLICE_800_BUILD)/reports && $(slice_800_run) $(slice_800_coupled_bank) SLICE_800_START=$(SLICE_ECO_BUILD)/6_final.odb SLICE_800_SIGNED_OFF=$(SLICE_BUILD)/6_final.def SLICE_800_BUDGET=$(SLICE_800_BUDGET) SLICE_800_SETUP_MARGIN=$(SLICE_800_SETUP_MARGIN) SLICE_800_TARGET='$(SLICE_800_TARGET)' $(call layout_slice,flow/l3_slice_800/eco.tcl,$(SLICE_800_BUILD)/5_3_route.log) || { tail -30 $(SLICE_800_BUILD)/5_3_route.log; false; })
 
@@ -151,8 +151,11 @@ check-depths-800: $(BUILD)/eco/sources.stamp
 
 # the part's own target
 # As make signoff, every step runs even when one fails. The bank's run comes before the slice's,
-# which reads it, and the checks follow.
-part_800_builds := bank-800 slice-800 $(BANK_800_BUILD)/views_handoff.stamp
+# which reads it, and the checks follow. The sign-off runs write their figures to the record,
+# except under the release bars, which compare them with it instead.
+part_800_flags = $(SIGNOFF_FLAGS) $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
+# The ECO slice copies the released slice's final database, which must be built first.
+part_800_builds := views-bank final-slice bank-800 slice-800 $(BANK_800_BUILD)/views_handoff.stamp
 part_800_runs := signoff-bank-800 signoff-slice-800
 part_800_checks := check-floorplan-bank-800 check-floorplan-slice-800 check-scan-bank-800 check-scan-slice-800 \
   check-xprop-800 check-vt-800 check-flat-timing-800 check-ring-abutment-800 check-ring-coupling-800 \
@@ -167,7 +170,7 @@ signoff-800: $(BUILD)/eco/sources.stamp
 	@failed=""; rm -rf $(PART_800_LOGS); mkdir -p $(PART_800_LOGS); \
 	$(MAKE) --no-print-directory $(part_800_builds) || failed=" builds"; \
 	for step in $(part_800_runs); do \
-	  $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) --record" > $(PART_800_LOGS)/$$step.log 2>&1; echo $$? > $(PART_800_LOGS)/$$step.status; \
+	  $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS="$(part_800_flags)" > $(PART_800_LOGS)/$$step.log 2>&1; echo $$? > $(PART_800_LOGS)/$$step.status; \
 	  grep -E '^(PASS|FAIL|N/A|SIGNOFF|figures)' $(PART_800_LOGS)/$$step.log | sed "s/^/$$step: /"; \
 	  [ "$$(cat $(PART_800_LOGS)/$$step.status)" = 0 ] || failed="$$failed $$step"; \
 	done; \
