@@ -91,7 +91,7 @@ check-ir-slice:
 # beside the copy. A case passes only when the check fails with the message named for it.
 CASES_BUILD = $(CHECKS_BUILD)/cases
 CASES = floorplan-bank floorplan-slice scan-bank scan-slice xprop vt flat-timing ir-bank ir-slice power-sources \
-  ring-abutment ring-coupling coupling coupling-bank coupling-views
+  ring-abutment ring-coupling coupling coupling-bank coupling-views coupling-bound
 
 .PHONY: check-cases $(addprefix check-case-,$(CASES))
 check-cases:
@@ -201,3 +201,4 @@ check-case-power-sources:
 
 include checks/ring.mk
 include checks/coupling.mk
+-include checks/coupling_bound.mk
