@@ -197,3 +197,27 @@ setting ran once, on one clock tree database. Run ``eval`` routed the saved
 databases again to count ends, so single ends read a few ps apart from the
 stages' own reports. Leakage was taken at TT on placement estimates, and no
 share of it was broken down by cell kind beyond the hold buffers.
+
+Margin 0 in the rebuilt grade, and back to 10 ps
+------------------------------------------------
+
+The grade was rebuilt in release 1.2's work with its bank repaired under
+coupling, its slice repairing against the bank's views under coupling, one
+request-gate delay buffer, and the margin of 0 above. Its slice took 7,668 hold
+buffers against 8,370 and met the coupling check (+10.4 ps setup, +9.5 ps
+hold), but sign-off read hold at FF at +3.3 ps on the slice, and flat timing of
+both levels missed hold at FF by 5.6 ps (run ``release_1.2``)::
+
+    func fast hold: worst slack -5.6 ps
+    Error: flat_timing.tcl, 154 negative slack in func at the fast corner
+
+Flat timing counts the port delays from the mean clock arrival over the
+registers of both levels, which the banks' registers pull earlier than the
+spine's, and this costs the spine's capture registers some 9 ps of hold at FF
+(release 1.0 reads +9.1 ps at the slice and +1.2 ps flat). The 10 ps margin at
+global routing therefore also pays for that reference, not only for crosstalk,
+and it is back in the grade's flow. With it the rebuilt grade's slice reads, in
+sign-off's parasitics, slack and clocks checks alone, +97.4 ps of setup at SS,
++7.4 ps of hold at FF and 44.5 ps of port register skew, and takes 7,540 hold
+buffers. Flat timing still misses hold at FF by 1.2 ps, which stays open, and
+the grade built at this commit is not signed off (run ``grade_margin_10``).

@@ -69,13 +69,14 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 # The ring's first stage shares its clock leaves with other registers, so it is
 # not clocked ahead of the mean as the other input registers are, and its
 # extracted hold at the fast corner read up to 15 ps below this estimate. Its
-# clock pins take 20 ps more hold uncertainty for this repair only. Under the
-# coupling-aware timing the early edges already carry coupling, and the repair
-# still pads ends that meet hold narrowly, so the grade takes no further margin.
+# clock pins take 20 ps more hold uncertainty for this repair only. The 10 ps
+# margin also holds under the grade's coupling-aware timing: without it the
+# grade's flat timing missed hold at FF by 5.6 ps, since flat timing counts the
+# port delays from a mean clock that the banks' registers pull earlier.
 set ring_clock_pins [get_pins u_ring.stage_one*/CLK]
 puts "ring first-stage clock pins: [llength $ring_clock_pins]"
 set_clock_uncertainty -hold 28 $ring_clock_pins
-repair_timing -hold -hold_margin [expr {$coupling_repair ? 0 : 10}]
+repair_timing -hold -hold_margin 10
 set_clock_uncertainty -hold 8 $ring_clock_pins
 
 # scan enable tree
