@@ -191,7 +191,7 @@ flat_touched = FLAT_TOP=l3_slice FLAT_FUNC_SDC=$(SLICE_SDC) FLAT_MODE=func FLAT_
 .PHONY: check-touched-endpoints-800
 check-touched-endpoints-800:
 	@mkdir -p $(TOUCHED_800)
-	@awk '$$1 == "added" || $$1 == "resized" { print $$2 }' $(SLICE_800_BUILD)/reports/eco_changes.txt > $(TOUCHED_800)/cells
+	@awk '$$1 == "added" || ($$1 == "resized" && $$2 != "and") { print $$2 }' $(SLICE_800_BUILD)/reports/eco_changes.txt > $(TOUCHED_800)/cells
 	@test -s $(TOUCHED_800)/cells || { echo "touched endpoints: no cells of the cures in $(SLICE_800_BUILD)/reports/eco_changes.txt"; exit 1; }
 	@for run in slow:SS fast:FF; do \
 	  IFS=: read corner tag <<< "$$run"; \
