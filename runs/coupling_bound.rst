@@ -166,6 +166,22 @@ setup paths share many pins, so 32 of them at plain timing and 13 under the
 bound were found by a search forced through their pins, some 10 s each. The
 case took 7 minutes.
 
+The 800 MHz part
+----------------
+
+Run ``coupling_bound_800`` took the same check to ``l3_slice_800``, with its
+sign-off parasitics, the bank's plain views and the 62 victim nets of its
+repeaters and hold buffers as the cured list. The router wrote 161 paths at SS
+and 155 at FF. The self-test held at both corners. At FF, 11 of the 155 paths
+fail the bound and the model is slower than the refined bound on 12 of their
+33 victim stages, by 0.1 to 8.5 ps, so the check fails on the part as well::
+
+    coupling bound hold at FF: 155 paths, worst bound slack -6.6 ps at u_ring.stage_one[128]$_DFF_P_/D, 11 below zero, 33 victim stages compared and 11 of input ports not, 12 where the model is optimistic
+    path 64 stage net810: model 16.6 ps, refined bound 10.7 ps, bound 10.7 ps, plain 29.6 ps, router plain 30.3 ps, model optimistic
+
+The setup side at SS had not ended when these records were written, and the
+grade built after the bank's coupling cure was not run.
+
 Not checked
 -----------
 

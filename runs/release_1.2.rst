@@ -45,7 +45,7 @@ configuration            result                                      notes
 ``l3_bank_900``          SIGNOFF PASS, release bars                  +40.2 ps, +9.5 ps, 89.0 mW
 ``l3_slice_900``         SIGNOFF FAIL: routing (killed), record      +99.6 ps against 72.8 recorded
 ``l3_bank_800``          SIGNOFF PASS, with ``--record``             +162.9 ps, +8.3 ps, 112 changed
-``l3_slice_800``         @S800@                                       @S800N@
+``l3_slice_800``         SIGNOFF PASS, with ``--record``             +81.3 ps, +5.6 ps, 1,458 changed
 =======================  ==========================================  =============================
 
 The grade's slice is a new layout at this commit, so its record row no longer
@@ -61,5 +61,5 @@ What is left
 
 The release needs the three targets again with one slice sign-off at a time,
 or at most two: ``make signoff-900`` with ``--record`` and then
-``make release-900``, ``make release-800`` after the part's record run, and
-``make release``.
+``make release-900``, ``make release-800``, now that the part's rows stand in the record, and
+``make release``. The grade's flat hold at FF (-1.2 ps) needs a cure first.

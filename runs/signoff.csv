@@ -11,6 +11,19 @@ l3_bank,setup_slack_ns,0.165526
 l3_bank,synth_cells,7774
 l3_bank,timed_endpoints,14522
 l3_bank,wire_length_um,305405
+l3_bank_800,cell_area_um2,1947.09
+l3_bank_800,core_area_um2,12835.1
+l3_bank_800,die_area_um2,29561.2
+l3_bank_800,eco_changed_cells,112
+l3_bank_800,excepted_endpoints,0
+l3_bank_800,exceptions,1
+l3_bank_800,hold_slack_ns,0.008302
+l3_bank_800,period_ns,1.25
+l3_bank_800,power_mw,79.0681
+l3_bank_800,setup_slack_ns,0.162904
+l3_bank_800,synth_cells,7795
+l3_bank_800,timed_endpoints,14522
+l3_bank_800,wire_length_um,306042
 l3_bank_900,cell_area_um2,2018.11
 l3_bank_900,core_area_um2,12835.1
 l3_bank_900,die_area_um2,29561.2
@@ -52,6 +65,23 @@ l3_slice,setup_slack_ns,0.080374
 l3_slice,synth_cells,32974
 l3_slice,timed_endpoints,56434
 l3_slice,wire_length_um,1.05417e+06
+l3_slice_800,bench_hit_bits_per_cycle,256
+l3_slice_800,bench_hit_latency_cycles,9
+l3_slice_800,bench_one_core_bits_per_cycle,256
+l3_slice_800,bench_ring_latency_cycles,2
+l3_slice_800,cell_area_um2,8502.75
+l3_slice_800,core_area_um2,167573
+l3_slice_800,die_area_um2,167573
+l3_slice_800,excepted_endpoints,0
+l3_slice_800,exceptions,1
+l3_slice_800,hold_slack_ns,0.005604
+l3_slice_800,period_ns,1.25
+l3_slice_800,power_mw,332.266
+l3_slice_800,setup_slack_ns,0.081308
+l3_slice_800,synth_cells,32974
+l3_slice_800,timed_endpoints,56434
+l3_slice_800,top_changed_cells,1458
+l3_slice_800,wire_length_um,1.05432e+06
 l3_slice_900,bench_hit_bits_per_cycle,256
 l3_slice_900,bench_hit_latency_cycles,9
 l3_slice_900,bench_one_core_bits_per_cycle,256
