@@ -34,13 +34,16 @@ export BANK_CHANNEL ?= 8.64
 
 export SPINE_SCAN_CHAINS ?= 26
 
-# The 900 MHz grade repairs under the router's coupling-aware delays and clocks the request
-# gates later. Both are off in 1.0, whose settings word stays as it was.
+# The 900 MHz grade repairs under the router's coupling-aware delays, clocks the request gates
+# later and repairs its input registers' hold with a margin. All are off in 1.0, whose settings
+# word stays as it was.
 export SLICE_COUPLING_REPAIR ?= 0
 export SLICE_REQUEST_GATE_DELAY ?= 0
+export SLICE_INPUT_HOLD_MARGIN ?= 0
 slice_settings = $(strip $(SPINE_WIDTH) $(BANK_CHANNEL) $(SPINE_SCAN_CHAINS) $(THREADS) \
   $(if $(filter-out 0,$(SLICE_COUPLING_REPAIR)),coupling-repair) \
-  $(if $(filter-out 0,$(SLICE_REQUEST_GATE_DELAY)),request-gate-delay-$(SLICE_REQUEST_GATE_DELAY)))
+  $(if $(filter-out 0,$(SLICE_REQUEST_GATE_DELAY)),request-gate-delay-$(SLICE_REQUEST_GATE_DELAY)) \
+  $(if $(filter-out 0,$(SLICE_INPUT_HOLD_MARGIN)),input-hold-margin-$(SLICE_INPUT_HOLD_MARGIN)))
 
 .PHONY: synth-slice floorplan-slice power-slice pins-slice place-slice picture-slice clock-tree-slice \
   global-route-slice detailed-route-slice final-slice

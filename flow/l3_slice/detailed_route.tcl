@@ -18,7 +18,17 @@ detailed_route -output_drc $reports/5_3_route_drc.rpt -bottom_routing_layer M2 -
 # stage.
 if {$::env(SLICE_COUPLING_REPAIR)} {
   coupling_timing 2
+  set input_hold_margin $::env(SLICE_INPUT_HOLD_MARGIN)
+  if {$input_hold_margin > 0} {
+    # The fan-out search needs parasitics, which the routed repair extracts afresh.
+    estimate_parasitics -placement
+    set input_clock_pins [input_capture_clock_pins]
+    set_clock_uncertainty -hold [expr {8 + $input_hold_margin}] $input_clock_pins
+  }
   routed_repair $platform/rcx_patterns.rules 10 5
+  if {$input_hold_margin > 0} {
+    set_clock_uncertainty -hold 8 $input_clock_pins
+  }
   puts "with coupling, after the routed repair"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

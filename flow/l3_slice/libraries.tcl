@@ -90,3 +90,22 @@ proc check_constraints {} {
     error "the constraints leave paths untimed"
   }
 }
+
+# Clock pins of the registers that capture the slice's inputs, outside the ring, which has a
+# margin of its own.
+proc input_capture_clock_pins {} {
+  set inputs [get_ports {req_valid req_data[*] rsp_ready miss_ready fill_valid fill_data[*] fill_hdr[*]
+    wb_ready rst_n scan_in[*]}]
+  set names {}
+  foreach end [get_fanout -from $inputs -endpoints_only -flat] {
+    set pin [get_pins -quiet [get_full_name $end]]
+    if {$pin eq ""} continue
+    set clock [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {$clock ne ""} {
+      lappend names [get_full_name $clock]
+    }
+  }
+  set pins [get_pins [lsort -unique $names]]
+  puts "input capture clock pins: [llength $pins]"
+  return $pins
+}
