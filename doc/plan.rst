@@ -579,9 +579,14 @@ hold margin, and the grade's slice is built again on that bank. The slice's
 repairs at global routing and on the routed layout read the bank's views
 written under coupling, so that a path into or out of a bank carries both
 halves' coupling. At global routing the slice repairs hold under coupling with
-no margin. Coupled hold slack already allows for crosstalk, and the 10 ps
-margin there was paid twice, about 440 hold buffers for 0.5 ps of coupled hold
-(run ``grade_900_skew_hold``). Release 1.0's levels are built as before.
+a margin of 10 ps. Coupled hold slack already allows for crosstalk, so the
+margin pays mostly for the reference of the port budgets. Flat timing counts
+them from a register that the banks' own registers pull earlier, 8.7 ps ahead
+of the slice's own reference at FF, and without the margin flat hold at FF
+failed by 5.6 ps (run ``grade_900_skew_hold``). With it, the registers that
+capture the slice's inputs still missed by 1.2 ps, so in both repairs their
+clock pins take 10 ps more hold uncertainty, as the ring's first stage takes
+20 ps. Release 1.0's levels are built as before.
 
 The ring between two abutted slices is one path of this design's own halves,
 stage 2 to ``ring_out`` in one slice and ``ring_in`` to stage 1 in the next.

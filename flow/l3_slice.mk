@@ -35,8 +35,8 @@ export BANK_CHANNEL ?= 8.64
 export SPINE_SCAN_CHAINS ?= 26
 
 # The 900 MHz grade repairs under the router's coupling-aware delays, clocks the request gates
-# later and repairs its input registers' hold with a margin. All are off in 1.0, whose settings
-# word stays as it was.
+# later and repairs its input registers' hold on the routed layout with a margin. All are off in
+# 1.0, whose settings word stays as it was.
 export SLICE_COUPLING_REPAIR ?= 0
 export SLICE_REQUEST_GATE_DELAY ?= 0
 export SLICE_INPUT_HOLD_MARGIN ?= 0

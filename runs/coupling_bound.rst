@@ -79,7 +79,7 @@ The four cured nets' setup paths all fail the model, but only the one through
 +3.5 ps. Their hold paths keep at least +24.3 ps under the bound. At FF the
 28 paths end at ``u_ring.stage_one`` (22), ``u_write_buffer.line`` (3),
 ``u_ring.stage_two``, ``u_rsp_out.slot_store`` and ``fill`` (one each), the
-worst at -13.9 ps at ``u_ring.stage_   one[239]``.
+worst at -13.9 ps at ``u_ring.stage_one[239]``.
 
 Windows are wide. At SS the 364 victims of the failing paths have 11,139
 aggressors, of which 1,834 lie apart and so count once in the refined bound.
@@ -102,7 +102,7 @@ Model against the refined bound
 -------------------------------
 
 The model fails the comparison on 1.0 at both corners, on 154 of the 478
-victim stages at SS and 21 of the 82   at               FF.              The              28               stages           of               input            ports            at               FF,
+victim stages at SS and 21 of the 82 at FF. The 28 stages of input ports at FF,
 on the paths from ``ring_in`` and ``scan_in``, were not compared, since the
 coupling of a port's net slows the driving cell that the constraints give the
 port, which the router's model leaves alone. At SS the model's delay falls
@@ -195,5 +195,5 @@ earliest to the latest arrival over both edges, and a clock net's window so
 runs from its rising to its falling edge. Glitches on quiet nets and the
 aggressors' own slews were not judged. The model side read the banks' plain
 views, not the coupled views that ``check-coupling`` now writes, so its
-figures into the banks are those of    the              model            with             plain            views,           -213.4           ps               at
+figures into the banks are those of the model with plain views, -213.4 ps at
 ``wr_check[22]`` of ``u_bank_nw``.

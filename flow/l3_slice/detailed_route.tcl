@@ -15,7 +15,11 @@ detailed_route -output_drc $reports/5_3_route_drc.rpt -bottom_routing_layer M2 -
 
 # coupling-aware repair on the routed layout
 # The grade repairs again on extracted wires under the coupling-aware timing of the global route
-# stage.
+# stage. Flat timing of the grade reads hold at the registers that capture the slice's inputs
+# some 20 ps below the router: its reference register is clocked 9 ps earlier, and sign-off's
+# parasitics clock the south edge's leaves up to 13 ps later than the router's extraction. Those
+# registers' clock pins take SLICE_INPUT_HOLD_MARGIN more hold uncertainty in this repair, which
+# places the few buffers that it costs on the routed layout rather than at global routing.
 if {$::env(SLICE_COUPLING_REPAIR)} {
   coupling_timing 2
   set input_hold_margin $::env(SLICE_INPUT_HOLD_MARGIN)

@@ -65,30 +65,19 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
-# ring and input margins
+# ring input margin
 # The ring's first stage shares its clock leaves with other registers, so it is
 # not clocked ahead of the mean as the other input registers are, and its
 # extracted hold at the fast corner read up to 15 ps below this estimate. Its
 # clock pins take 20 ps more hold uncertainty for this repair only. The 10 ps
 # margin also holds under the grade's coupling-aware timing: without it the
-# grade's flat timing missed hold at FF by 5.6 ps.
-# Flat timing counts the port delays from a reference register that the banks'
-# own registers pull earlier, in the grade 8.7 ps ahead of the slice's own
-# reference at FF, so there the registers that capture the other inputs take
-# SLICE_INPUT_HOLD_MARGIN more hold uncertainty, here and in the routed repair.
+# grade's flat timing missed hold at FF by 5.6 ps, since flat timing counts the
+# port delays from a mean clock that the banks' registers pull earlier.
 set ring_clock_pins [get_pins u_ring.stage_one*/CLK]
 puts "ring first-stage clock pins: [llength $ring_clock_pins]"
 set_clock_uncertainty -hold 28 $ring_clock_pins
-set input_hold_margin $::env(SLICE_INPUT_HOLD_MARGIN)
-if {$input_hold_margin > 0} {
-  set input_clock_pins [input_capture_clock_pins]
-  set_clock_uncertainty -hold [expr {8 + $input_hold_margin}] $input_clock_pins
-}
 repair_timing -hold -hold_margin 10
 set_clock_uncertainty -hold 8 $ring_clock_pins
-if {$input_hold_margin > 0} {
-  set_clock_uncertainty -hold 8 $input_clock_pins
-}
 
 # scan enable tree
 # Case analysis holds scan_en constant in both modes, so no repair above sees the tree
