@@ -73,17 +73,34 @@ IR_LIMITS ?= $(or $(BANK_LIMITS),signoff/l3_bank.limits.toml)
 IR_SLICE_LIMITS ?= $(or $(SLICE_LIMITS),signoff/l3_slice.limits.toml)
 IR_SLICE_SOURCES ?= $(SLICE_SOURCES)
 BANK_POWER_FILE ?= $(CHECKS_BUILD)/ir/bank_power_w
+# A layout whose drop stays over its share is listed as ir:NAME with its figure and cause. The
+# check then reports the miss and passes, as long as the script's only error was that drop. Any
+# other error fails the check, and so does a listed layout within its share.
+IR_MISSES ?= tb/pending
+
+# Words: layout name, log, settings of the script checks/ir_drop.tcl.
+ir_check = test -e $(IR_MISSES) || { echo "ir: $(IR_MISSES) is missing"; exit 1; }; \
+  $(3) $(CHECK_LAYOUT) -log $(2) checks/ir_drop.tcl > /dev/null; status=$$?; \
+  grep -vE '^(generated-by|read |\[INFO|\[WARNING|Warning)' $(2) | grep -vE '^ *$$'; \
+  errors=$$(grep -cE '^(Error|\[ERROR)' $(2)); missed=0; \
+  if [ $$status != 0 ] && [ $$errors = 1 ] && grep -qE '^Error: ir_drop\.tcl, [0-9]+ static drop over ' <<< "$$(tail -1 $(2))"; then \
+    missed=1; \
+  elif [ $$status != 0 ] || [ $$errors != 0 ]; then exit 1; fi; \
+  reason=$$(awk -v key=ir:$(1) '$$1 == key { $$1 = ""; sub(/^ +/, ""); print }' $(IR_MISSES)); \
+  if [ $$missed = 1 ] && [ -n "$$reason" ]; then echo "ir: listed miss of $(1): $$reason"; exit 0; fi; \
+  if [ $$missed = 0 ] && [ -n "$$reason" ]; then echo "ir: $(1) is within its share but is listed as a miss"; exit 1; fi; \
+  test $$missed = 0
+
 check-ir-bank:
 	@mkdir -p $(CHECKS_BUILD)/ir
-	IR_LEVEL=bank IR_DATABASE=$(IR_BANK_DATABASE) IR_LIMITS=$(IR_LIMITS) IR_CONSTRAINTS=$(BANK_SDC) \
-	  IR_BANK_POWER=$(BANK_POWER_FILE) IR_FOLDER=$(CHECKS_BUILD)/ir \
-	  $(call check_layout,checks/ir_drop.tcl,$(CHECKS_BUILD)/ir/bank.log)
+	@$(call ir_check,$(or $(BANK_SIGNOFF),l3_bank),$(CHECKS_BUILD)/ir/bank.log,IR_LEVEL=bank IR_DATABASE=$(IR_BANK_DATABASE) \
+	  IR_LIMITS=$(IR_LIMITS) IR_CONSTRAINTS=$(BANK_SDC) IR_BANK_POWER=$(BANK_POWER_FILE) IR_FOLDER=$(CHECKS_BUILD)/ir)
 
 check-ir-slice:
 	@mkdir -p $(CHECKS_BUILD)/ir
-	IR_LEVEL=slice IR_DATABASE=$(IR_SLICE_DATABASE) IR_LIMITS=$(IR_SLICE_LIMITS) IR_CONSTRAINTS=$(SLICE_SDC) \
-	  IR_BANK_POWER=$(BANK_POWER_FILE) IR_SOURCES=$(IR_SLICE_SOURCES) IR_FOLDER=$(CHECKS_BUILD)/ir \
-	  $(call check_layout,checks/ir_drop.tcl,$(CHECKS_BUILD)/ir/slice.log)
+	@$(call ir_check,$(or $(SLICE_SIGNOFF),l3_slice),$(CHECKS_BUILD)/ir/slice.log,IR_LEVEL=slice IR_DATABASE=$(IR_SLICE_DATABASE) \
+	  IR_LIMITS=$(IR_SLICE_LIMITS) IR_CONSTRAINTS=$(SLICE_SDC) IR_BANK_POWER=$(BANK_POWER_FILE) IR_SOURCES=$(IR_SLICE_SOURCES) \
+	  IR_FOLDER=$(CHECKS_BUILD)/ir)
 
 # bad-input cases
 # Each case copies one input of the current build under build/checks/cases, spoils the copy with

@@ -584,8 +584,10 @@ margin pays mostly for the reference of the port budgets. Flat timing counts
 them from a register that the banks' own registers pull earlier, 8.7 ps ahead
 of the slice's own reference at FF, and without the margin flat hold at FF
 failed by 5.6 ps (run ``grade_900_skew_hold``). With it, the registers that
-capture the slice's inputs still missed by 1.2 ps, so in both repairs their
-clock pins take 10 ps more hold uncertainty, as the ring's first stage takes
+capture the slice's inputs still missed by 1.2 ps, since sign-off's parasitics
+also clock the south edge's leaves up to 13 ps later than the router's
+extraction. The routed repair therefore gives those registers' clock pins
+15 ps more hold uncertainty, as global routing gives the ring's first stage
 20 ps. Release 1.0's levels are built as before.
 
 The ring between two abutted slices is one path of this design's own halves,
