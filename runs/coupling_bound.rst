@@ -179,13 +179,21 @@ fail the bound and the model is slower than the refined bound on 12 of their
     coupling bound hold at FF: 155 paths, worst bound slack -6.6 ps at u_ring.stage_one[128]$_DFF_P_/D, 11 below zero, 33 victim stages compared and 11 of input ports not, 12 where the model is optimistic
     path 64 stage net810: model 16.6 ps, refined bound 10.7 ps, bound 10.7 ps, plain 29.6 ps, router plain 30.3 ps, model optimistic
 
-The setup side at SS had not ended when these records were written, and the
-grade built after the bank's coupling cure was not run.
+The setup side at SS ran in run ``coupling_bound_800_setup``, on the same
+layout and files, once release 1.2's grade work had freed the machine. The
+self-test held, and none of the 161 paths fails the bound, the worst keeping
++49.7 ps, so the model is not judged there::
+
+    self-test: the SPEF rewritten at a factor of 1 times as SS.spef, worst setup 81.496 ps, hold 23.978 ps, 1000 ends of each
+    coupling bound setup at SS: 161 paths, worst bound slack 49.7 ps at u_miss_out.evict_count[4]$_DFF_P_/D, 0 below zero, 0 victim stages compared and 0 of input ports not, 0 where the model is optimistic, since no path fails the bound
+
+The part therefore fails the bound on its hold side alone. The grade built
+after the bank's coupling cure was not run.
 
 Not checked
 -----------
 
-The ``l3_slice_800`` layouts were not run, and the cured nets of 1.0 were
+The cured nets of 1.0 were
 chosen for the run, not taken from a list of cures. The released slice fails
 the check and is not in the open list. The bound grounds each coupling with a
 fixed factor, which is no crosstalk analysis. The comparison holds each stage

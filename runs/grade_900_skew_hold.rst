@@ -221,3 +221,54 @@ sign-off's parasitics, slack and clocks checks alone, +97.4 ps of setup at SS,
 +7.4 ps of hold at FF and 44.5 ps of port register skew, and takes 7,540 hold
 buffers. Flat timing still misses hold at FF by 1.2 ps, which stays open, and
 the grade built at this commit is not signed off (run ``grade_margin_10``).
+
+Input capture margin
+--------------------
+
+Run ``grade_input_margin`` traced the last 1.2 ps. The failing ends are the
+registers of ``u_fill_in`` that capture ``fill_data`` at the south edge, and
+the gap between the router and flat timing on them has two parts. Flat timing
+picks its reference register among the registers of both levels and clocks it
+at 285.1 ps at FF, where sign-off's reference on the slice alone stands at
+294.3 ps. Sign-off's parasitics also clock the south edge's leaves later than
+the router's extraction does, 327.3 against 314.7 ps at
+``u_fill_in.beat_zero_data[14]``. The router read that end's hold at +17.9 ps
+and flat timing at -0.6 ps::
+
+    func fast hold: worst slack -1.2 ps
+    Error: flat_timing.tcl, 154 negative slack in func at the fast corner
+
+The registers that capture the slice's inputs, 748 clock pins outside the ring,
+were first given 10 ps more hold uncertainty at global routing and in the
+routed repair. Global routing then took 2,539 more hold buffers, which crowded
+the bottom row along the south edge, and flat hold still missed by 0.6 ps. The
+margin now applies in the routed repair alone, at 15 ps, where it added 2,397
+buffers on the routed layout.
+
+============================================  ================  ===================  ===================
+grade slice                                   10 ps at routing  10 ps, both repairs  15 ps, routed only
+============================================  ================  ===================  ===================
+hold buffers added at global routing          3,004             5,543                3,004
+hold buffers in the final netlist             7,540             10,202               9,461
+of them within 20 um of the south edge        not counted       1,829                1,371
+sign-off setup slack at SS                    +97.4 ps          +98.9 ps             +94.9 ps
+sign-off hold slack at FF                     +7.4 ps           +8.6 ps              +9.8 ps
+flat hold slack at FF                         -1.2 ps           -0.6 ps              +2.2 ps
+own drop check, VDD / VSS                     not run           2.08% / 1.99%        1.93% / 1.99%
+============================================  ================  ===================  ===================
+
+The first column is run ``grade_margin_10`` above, whose global routing stage
+is the kept setting's. Sign-off's figures in the
+last two columns come from its parasitics and slack checks alone. With the
+kept setting the coupling check reads +10.4 ps of setup and +8.7 ps of hold,
+flat setup at SS is +59.5 ps, and the ring, scan, X-propagation, Vt,
+floorplan and bump checks pass.
+
+The project's own drop check fails in both runs. Its VSS peak, 12.5 mV,
+lies among the clock buffers in the middle of the spine, where release 1.1's
+grade read 11.0 mV, and its VDD peak lies in the bottom row beside
+``fill_data``, among the input hold buffers. The bottom row reads 12.2 mV
+with the kept setting and 13.1 mV with the margin at global routing. The
+margin-0 layout of run ``release_1.2`` had read 1.90% and 1.98%, so the
+rebuilt grade misses the check whatever this margin. It is listed as
+``ir:l3_slice_900``.
