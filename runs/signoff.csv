@@ -86,18 +86,18 @@ l3_slice_900,bench_hit_bits_per_cycle,256
 l3_slice_900,bench_hit_latency_cycles,9
 l3_slice_900,bench_one_core_bits_per_cycle,256
 l3_slice_900,bench_ring_latency_cycles,2
-l3_slice_900,cell_area_um2,8878.32
+l3_slice_900,cell_area_um2,9015.6
 l3_slice_900,core_area_um2,167573
 l3_slice_900,die_area_um2,167573
 l3_slice_900,excepted_endpoints,0
 l3_slice_900,exceptions,1
-l3_slice_900,hold_slack_ns,0.009089
+l3_slice_900,hold_slack_ns,0.009838
 l3_slice_900,period_ns,1.111
-l3_slice_900,power_mw,374.564
-l3_slice_900,setup_slack_ns,0.072837
-l3_slice_900,synth_cells,33087
+l3_slice_900,power_mw,374.745
+l3_slice_900,setup_slack_ns,0.094853
+l3_slice_900,synth_cells,32997
 l3_slice_900,timed_endpoints,56434
-l3_slice_900,wire_length_um,1.05958e+06
+l3_slice_900,wire_length_um,1.07347e+06
 l3_slice_eco,bench_hit_bits_per_cycle,256
 l3_slice_eco,bench_hit_latency_cycles,9
 l3_slice_eco,bench_one_core_bits_per_cycle,256
