@@ -182,22 +182,30 @@ signoff-800: $(BUILD)/eco/sources.stamp
 # on the part and on the ECO it started from, in func at both corners with each level's sign-off
 # parasitics, and the two slacks are set side by side. The part's slack must be at least zero.
 TOUCHED_800 = $(CHECKS_BUILD)/part_800/touched
-flat_pair_spef = top $(SIGNOFF_BUILD)/$(1)/parasitics/$(3).spef \
-  $(foreach bank,u_bank_nw u_bank_ne u_bank_sw u_bank_se,$(bank) $(SIGNOFF_BUILD)/$(2)/parasitics/$(3).spef)
+flat_pair_spef = top $(4)/$(1)/parasitics/$(3).spef \
+  $(foreach bank,u_bank_nw u_bank_ne u_bank_sw u_bank_se,$(bank) $(4)/$(2)/parasitics/$(3).spef)
 flat_touched = FLAT_TOP=l3_slice FLAT_FUNC_SDC=$(SLICE_SDC) FLAT_MODE=func FLAT_CORNER=$(1) FLAT_NETLISTS="$(2)" \
   FLAT_SPEF="$(3)" $(4) $(CHECK_LAYOUT) -log $(5) checks/flat_timing.tcl > /dev/null; \
   grep -q '^endpoint slacks: ' $(5) || { grep -h '^Error' $(5); echo "touched endpoints: no slacks in $(5)"; exit 1; }
 
+# The part's target signs off the part alone, so the ECO's parasitics come from sign-off runs of
+# the parasitics check alone, in the check's own folder.
+TOUCHED_ECO_SIGNOFF = $(TOUCHED_800)/signoff
+
 .PHONY: check-touched-endpoints-800
 check-touched-endpoints-800:
 	@mkdir -p $(TOUCHED_800)
+	@for name in l3_bank_eco l3_slice_eco; do \
+	  signoff run signoff/$$name.toml --only parasitics -j $(SIGNOFF_CORES) --out $(TOUCHED_ECO_SIGNOFF)/$$name \
+	    > $(TOUCHED_800)/$$name.parasitics.log 2>&1 || { tail -5 $(TOUCHED_800)/$$name.parasitics.log; exit 1; }; \
+	done
 	@awk '$$1 == "added" || ($$1 == "resized" && $$2 != "and") { print $$2 }' $(SLICE_800_BUILD)/reports/eco_changes.txt > $(TOUCHED_800)/cells
 	@test -s $(TOUCHED_800)/cells || { echo "touched endpoints: no cells of the cures in $(SLICE_800_BUILD)/reports/eco_changes.txt"; exit 1; }
 	@for run in slow:SS fast:FF; do \
 	  IFS=: read corner tag <<< "$$run"; \
-	  $(call flat_touched,$$corner,$(SLICE_800_BUILD)/6_final.v $(BANK_800_BUILD)/6_final.v,$(call flat_pair_spef,l3_slice_800,l3_bank_800,$$tag),FLAT_TOUCHED_CELLS=$(TOUCHED_800)/cells FLAT_ENDPOINT_SLACKS=$(TOUCHED_800)/part.$$corner,$(TOUCHED_800)/part.$$corner.log); \
+	  $(call flat_touched,$$corner,$(SLICE_800_BUILD)/6_final.v $(BANK_800_BUILD)/6_final.v,$(call flat_pair_spef,l3_slice_800,l3_bank_800,$$tag,$(SIGNOFF_BUILD)),FLAT_TOUCHED_CELLS=$(TOUCHED_800)/cells FLAT_ENDPOINT_SLACKS=$(TOUCHED_800)/part.$$corner,$(TOUCHED_800)/part.$$corner.log); \
 	  cut -f1 $(TOUCHED_800)/part.$$corner > $(TOUCHED_800)/endpoints.$$corner; \
-	  $(call flat_touched,$$corner,$(SLICE_ECO_BUILD)/6_final.v $(BANK_ECO_BUILD)/6_final.v,$(call flat_pair_spef,l3_slice_eco,l3_bank_eco,$$tag),FLAT_ENDPOINTS=$(TOUCHED_800)/endpoints.$$corner FLAT_ENDPOINT_SLACKS=$(TOUCHED_800)/eco.$$corner,$(TOUCHED_800)/eco.$$corner.log); \
+	  $(call flat_touched,$$corner,$(SLICE_ECO_BUILD)/6_final.v $(BANK_ECO_BUILD)/6_final.v,$(call flat_pair_spef,l3_slice_eco,l3_bank_eco,$$tag,$(TOUCHED_ECO_SIGNOFF)),FLAT_ENDPOINTS=$(TOUCHED_800)/endpoints.$$corner FLAT_ENDPOINT_SLACKS=$(TOUCHED_800)/eco.$$corner,$(TOUCHED_800)/eco.$$corner.log); \
 	done; \
 	awk -F'\t' 'FNR == 1 { file++ } \
 	  file == 1 { before["setup " $$1] = $$2; before["hold at SS " $$1] = $$3; next } \
