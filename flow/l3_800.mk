@@ -188,13 +188,14 @@ flat_touched = FLAT_TOP=l3_slice FLAT_FUNC_SDC=$(SLICE_SDC) FLAT_MODE=func FLAT_
   FLAT_SPEF="$(3)" $(4) $(CHECK_LAYOUT) -log $(5) checks/flat_timing.tcl > /dev/null; \
   grep -q '^endpoint slacks: ' $(5) || { grep -h '^Error' $(5); echo "touched endpoints: no slacks in $(5)"; exit 1; }
 
-# The part's target signs off the part alone, so the ECO's parasitics come from sign-off runs of
-# the parasitics check alone, in the check's own folder.
+# The part's target signs off the part alone, so the check builds the ECO's views and takes its
+# parasitics from sign-off runs of the parasitics check alone, in the check's own folder.
 TOUCHED_ECO_SIGNOFF = $(TOUCHED_800)/signoff
 
 .PHONY: check-touched-endpoints-800
 check-touched-endpoints-800:
 	@mkdir -p $(TOUCHED_800)
+	@$(MAKE) --no-print-directory bank-eco slice-eco
 	@for name in l3_bank_eco l3_slice_eco; do \
 	  signoff run signoff/$$name.toml --only parasitics -j $(SIGNOFF_CORES) --out $(TOUCHED_ECO_SIGNOFF)/$$name \
 	    > $(TOUCHED_800)/$$name.parasitics.log 2>&1 || { tail -5 $(TOUCHED_800)/$$name.parasitics.log; exit 1; }; \
