@@ -172,8 +172,8 @@ A column of slices runs at the clock of its slowest slice. A 1.0 slice and a
 ``check-ring-mixed`` times both orders under the release's constraints, each
 slice on its own layout with its own bank views and its own clock arrival,
 plainly and with the router's coupling-aware delays. It takes both ``clk`` pins
-to see the edge at the same time. Run ``ring_coupling`` read these worst
-slacks.
+to see the edge at the same time. Run ``release_1.2`` read these worst
+slacks, with the grade slice of that release.
 
 .. list-table:: Mixed pairs at 1.25 ns, worst slack
    :header-rows: 1
@@ -185,21 +185,22 @@ slacks.
      - setup at SS, plain
      - hold at FF, plain
    * - ``l3_slice`` into ``l3_slice_900``
-     - 48.8 ps (bit 173)
-     - 95.2 ps (bit 299)
-     - 334.5 ps
-     - 167.8 ps
+     - 53.9 ps (bit 184)
+     - 88.7 ps (bit 299)
+     - 356.5 ps
+     - 152.7 ps
    * - ``l3_slice_900`` into ``l3_slice``
-     - 260.8 ps (bit 180)
-     - 60.7 ps (bit 303)
-     - 564.2 ps
-     - 105.9 ps
+     - 224.3 ps (bit 170)
+     - 56.7 ps (bit 60)
+     - 494.9 ps
+     - 124.5 ps
 
-The plain figures are timed on sign-off's parasitics. A chip tree that
-balances each slice to its own views brings the two ``clk`` pins about 31 ps
-apart at SS, since the two grades' trees differ by that much (528.5 against
-497.6 ps), and every slack above exceeds it. Each layout is extracted alone,
-so couplings across the boundary between two slices are not seen.
+The plain figures are the same check's, on the router's extraction without
+coupling. A chip tree that balances each slice to its own views brings the two
+``clk`` pins about 14 ps apart at SS, since the two grades' trees differ by
+that much (528.5 against 514.2 ps), and every slack above exceeds it. Each
+layout is extracted alone, so couplings across the boundary between two slices
+are not seen.
 
 Other ports
 ~~~~~~~~~~~
@@ -647,7 +648,7 @@ and out, which leaves it 273 ps from pin to register after the setup
 uncertainty. The sign-off's limit on a port register's distance from the mean
 arrival is 5% of the period, 55.6 ps.
 
-.. list-table:: Clock at the registers of the grade in run grade_900
+.. list-table:: Clock at the registers of the grade in run release_1.2
    :header-rows: 1
    :widths: 18 12 24 24 22
 
@@ -658,28 +659,28 @@ arrival is 5% of the period, 55.6 ps.
      - clock slew, worst at a register
    * - ``l3_slice``
      - SS
-     - 497.6 ps
-     - 45.7 ps
+     - 514.2 ps
+     - 44.5 ps
      -
    * - ``l3_slice``
      - TT
-     - 383.0 ps
-     - 34.2 ps
-     - 35.9 ps
+     - 393.0 ps
+     - 34.7 ps
+     - 32.6 ps
    * - ``l3_slice``
      - FF
-     - 317.1 ps
-     - 28.6 ps
+     - 323.7 ps
+     - 29.3 ps
      -
    * - ``l3_bank``
      - SS
-     - 206.3 ps
-     - 12.1 ps
+     - 206.4 ps
+     - 12.6 ps
      -
    * - ``l3_bank``
      - TT
      - 151.8 ps
-     - 8.1 ps
+     - 8.6 ps
      - 41.2 ps
    * - ``l3_bank``
      - FF
@@ -687,13 +688,13 @@ arrival is 5% of the period, 55.6 ps.
      - 7.8 ps
      -
 
-The slice's mean arrival is about 31 ps earlier than in 1.0 at SS, so the chip
+The slice's mean arrival is about 14 ps earlier than in 1.0 at SS, so the chip
 tree balances the grade's slice to its own views. The four request gates of the
 spine, which clock the registers that drive each bank's ``lk_`` ports, take
-their clock through two buffers ahead of the gate, so those registers are
+their clock through one buffer ahead of the gate, so those registers are
 clocked later than their neighbours. The grade's Liberty views include this.
 
-.. list-table:: Power and drop of the grade in run grade_900
+.. list-table:: Power and drop of the grade in run release_1.2
    :header-rows: 1
    :widths: 40 30 30
 
@@ -701,20 +702,22 @@ clocked later than their neighbours. The grade's Liberty views include this.
      - ``l3_bank_900``
      - ``l3_slice_900``
    * - power at TT on the workload
-     - 88.9 mW
-     - 374.6 mW, each bank at 88.9 mW
+     - 89.0 mW
+     - 374.7 mW, each bank at 88.9 mW
    * - accessed macro power
      - 5.63 mW (256x128), 3.38 mW (256x64 and 64x256)
      -
    * - static drop, VDD and VSS
-     - 0.54% and 0.55% (limit 0.7%)
-     - 0.90% and 0.83% (limit 1.8%)
+     - 0.53% and 0.55% (limit 0.7%)
+     - 0.89% and 0.81% (limit 1.8%)
 
-Across an abutment the ring has 359.5 ps of setup slack at SS and 143.8 ps of
-hold slack at FF between two grade slices, timed by the project's ring check.
-The grade's final slice also meets setup and hold with the router's
-coupling-aware delays, by +10.6 ps and +9.8 ps. Its hand-off files lie under
-``grade_900`` with the names of the 1.0 files, the bank's budgets and the
+Across an abutment the ring has 369.6 ps of setup slack at SS and 133.7 ps of
+hold slack at FF between two grade slices, timed by the project's ring check,
+and 62.4 ps and 84.2 ps with the router's coupling-aware delays. The grade's
+final slice meets setup and hold with those delays by +10.4 ps and +8.7 ps,
+with the banks read as views written under them. Flat timing of both levels
+reads +59.5 ps of setup at SS and +2.2 ps of hold at FF. Its hand-off files lie
+under ``grade_900`` with the names of the 1.0 files, the bank's budgets and the
 flat timing reports included.
 
 800 MHz part

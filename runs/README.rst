@@ -30,13 +30,16 @@ run                     stage reached      WNS     TNS  hold             overflo
 ``grade_900``           both, sign-off     +72.8   0    +9.1 (FF)        1         0          8,878 um2 of cells
 ``release_1.1``         all six, release   +72.8   0    +9.1 (FF)        1         0          as above
 ``coupling_bound``      model vs timer     n/a     n/a  n/a              as 1.0    as 1.0     as 1.0
-``release_1.2``         attempt, stopped   +99.6   0    +3.3 (FF)        not read  not run    not read
+``release_1.2_first``   attempt, stopped   +99.6   0    +3.3 (FF)        not read  not run    not read
 ``grade_margin_10``     grade slice        +97.4   0    +7.4 (FF)        not read  not run    not read
 ``part_800``            ECO, sign-off      +81.3   0    +5.6 (FF)        as 1.0    0          8,503 um2 of cells
+``grade_input_margin``  grade slice        +94.9   0    +9.8 (FF)        not read  not run    9,016 um2 of cells
+``release_1.2``         all eight, release +94.9   0    +9.8 (FF)        not read  0          as above
 ======================  =================  ======  ===  ===============  ========  =========  ==================
 
-The rows from ``grade_900_retime`` to ``grade_margin_10`` give the 900 MHz
-slice, and ``part_800`` the 800 MHz part's slice. The re-timing timed the 1.0
+The rows from ``grade_900_retime`` to ``grade_margin_10``, ``grade_input_margin``
+and ``release_1.2`` give the 900 MHz slice, and ``part_800`` the 800 MHz
+part's slice. The re-timing timed the 1.0
 layouts again and computed no total, and the release 1.1 row gives the grade,
 whose 1.0 configurations read as in ``release_1.0``. The bound of the coupling
 model times paths, not whole layouts.

@@ -187,8 +187,22 @@ self-test held, and none of the 161 paths fails the bound, the worst keeping
     self-test: the SPEF rewritten at a factor of 1 times as SS.spef, worst setup 81.496 ps, hold 23.978 ps, 1000 ends of each
     coupling bound setup at SS: 161 paths, worst bound slack 49.7 ps at u_miss_out.evict_count[4]$_DFF_P_/D, 0 below zero, 0 victim stages compared and 0 of input ports not, 0 where the model is optimistic, since no path fails the bound
 
-The part therefore fails the bound on its hold side alone. The grade built
-after the bank's coupling cure was not run.
+The part therefore fails the bound on its hold side alone.
+
+The grade of release 1.2
+------------------------
+
+Run ``coupling_bound_900`` took the check to the grade's slice as release 1.2
+builds it, on its bank's cure under coupling and with the input capture margin
+(run ``grade_input_margin``), with the parasitics of that run's sign-off and no
+cured list. The self-test held at both corners, and no path fails the bound at
+either, so the model is not judged there::
+
+    coupling bound setup at SS: 100 paths, worst bound slack 17.0 ps at return_data[91]$_DFF_P_/D, 0 below zero, 0 victim stages compared and 0 of input ports not, 0 where the model is optimistic, since no path fails the bound
+    coupling bound hold at FF: 100 paths, worst bound slack 9.8 ps at u_inflight.entry[0].entry_tag[1]$_DFF_P_/SI, 0 below zero, 0 victim stages compared and 0 of input ports not, 0 where the model is optimistic, since no path fails the bound
+
+The model reads +10.1 ps of setup and +8.7 ps of hold on the same paths, with
+the banks' plain views.
 
 Not checked
 -----------

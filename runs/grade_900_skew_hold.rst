@@ -206,7 +206,7 @@ coupling, its slice repairing against the bank's views under coupling, one
 request-gate delay buffer, and the margin of 0 above. Its slice took 7,668 hold
 buffers against 8,370 and met the coupling check (+10.4 ps setup, +9.5 ps
 hold), but sign-off read hold at FF at +3.3 ps on the slice, and flat timing of
-both levels missed hold at FF by 5.6 ps (run ``release_1.2``)::
+both levels missed hold at FF by 5.6 ps (run ``release_1.2_first``)::
 
     func fast hold: worst slack -5.6 ps
     Error: flat_timing.tcl, 154 negative slack in func at the fast corner
@@ -269,6 +269,6 @@ lies among the clock buffers in the middle of the spine, where release 1.1's
 grade read 11.0 mV, and its VDD peak lies in the bottom row beside
 ``fill_data``, among the input hold buffers. The bottom row reads 12.2 mV
 with the kept setting and 13.1 mV with the margin at global routing. The
-margin-0 layout of run ``release_1.2`` had read 1.90% and 1.98%, so the
+margin-0 layout of run ``release_1.2_first`` had read 1.90% and 1.98%, so the
 rebuilt grade misses the check whatever this margin. It is listed as
 ``ir:l3_slice_900``.

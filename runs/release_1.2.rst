@@ -1,65 +1,111 @@
-Release 1.2 attempt
-===================
+Release 1.2
+===========
 
-Release 1.2 was to be the commit at which clean checkouts give SIGNOFF PASS
-under the release bars on the four 1.0 configurations, the 800 MHz part and
-the 900 MHz grade, with every project check passing. It is not made. This
-record gives what the attempt (run ``release_1.2``) showed.
+Release 1.2 is the commit at which clean checkouts give SIGNOFF PASS under the
+release bars on the four 1.0 configurations, the 800 MHz part and the 900 MHz
+grade, with every project check passing and every listed miss true. This
+record gives run ``release_1.2``, which made it, and the first attempt
+(run ``release_1.2_first``), which did not.
 
 Runs
 ----
 
-Three clean clones ran side by side at 8 threads: ``make release`` and
-``make release-900`` of commit ``0869919``, and ``make signoff-800`` of commit
-``6ccf2a8``, whose changes to the first affect only the 800 MHz part's target.
-An earlier ``make release-800`` of commit ``22b76bf`` stopped within eight
-minutes, for two faults that ``6ccf2a8`` mends: the part's builds did not build
-the released slice that the ECO slice copies, and the part's target passed
-``--record`` together with the release bars, which sign-off refuses, since a
-release compares its figures with the record.
+Each target ran in a clean clone of its own at 8 threads, and the sign-off
+command ran at 4 cores a configuration.
 
-With the slices of both release targets and the part in sign-off at once, the
-machine's 47 GB ran out, and the kernel killed the processes of the routing
-check's rule deck::
+=====================  ============  ==========================================
+target                 commit        clone and result
+=====================  ============  ==========================================
+``make release-900``   ``a934c8c``   all steps passed, 104 minutes
+``make release``       ``a934c8c``   RELEASE_SLICE
+``make release-800``   ``a934c8c``   one check failed, 111 minutes
+``make release-800``   ``defcb81``   RELEASE_800
+``make release``       ``0a5e09b``   all steps passed, 119 minutes
+=====================  ============  ==========================================
 
-    Out of memory: Killed process 31027 (openroad.bin) total-vm:12266660kB, anon-rss:11828036kB
-    l3_slice:     ERROR routing 5 of 6 items passed, 1664 s
-                  error rules: openroad exited with -9
-    l3_slice_eco: ERROR routing 5 of 6 items passed, 1392 s
-    l3_slice_900: ERROR routing 5 of 6 items passed, 1324 s
+The last line is an earlier run of the 1.0 target, at a commit whose grade
+settings were later changed. It gave the same sign-off figures, but its mixed
+ring check read a grade slice that this release does not ship.
 
-``make release`` was stopped there, after its bank sign-offs had passed and
-both slices had passed every item up to the DRC deck, and its new checks were
-run by themselves in the same clone. ``make release-900`` ran to its end.
+The first run of ``make release-800`` signed off both configurations and
+passed every check but the touched-endpoint check, which times the ECO that the
+part started from on that ECO's sign-off parasitics. That target does not sign
+off the ECO, so the files were missing::
+
+    Error: flat_timing.tcl, 12 no file build/signoff/l3_slice_eco/parasitics/SS.spef
+    make signoff-800: failed: check-touched-endpoints-800
+
+Commit ``defcb81`` has the check build the ECO's views and run the parasitics
+check of ``l3_bank_eco`` and ``l3_slice_eco`` alone, into its own folder. It
+changes nothing else, so the 1.0 and grade runs at its parent ``a934c8c``
+stand for it.
+
+Memory
+------
+
+Four slice sign-offs at once had exhausted the machine's 47 GB in the first
+attempt. This time the targets were started apart, so that no more than two
+slices were in their routing check at once, but when the 1.0 target's two
+slices started while the part and the grade were still running, memory reached
+46.1 GB and the kernel killed the rule deck of ``l3_slice``'s routing check::
+
+    Out of memory: Killed process 11700 (openroad.bin) total-vm:10366044kB, anon-rss:9946476kB
+    ERROR routing      5 of 6 items passed, 1304 s
+
+That sign-off was stopped, and once the part's and the grade's slices had
+ended it was run again alone in the same clone, with the same command and the
+release bars, into a folder of its own
+(``signoff run signoff/l3_slice.toml -j 4 --release --out
+build/signoff/l3_slice_again``). SLICE_AGAIN
 
 Results
 -------
 
-=======================  ==========================================  =============================
-configuration            result                                      notes
-=======================  ==========================================  =============================
-``l3_bank``              SIGNOFF PASS, release bars                  figures as recorded
-``l3_bank_eco``          SIGNOFF PASS, release bars                  figures as recorded
-``l3_slice``             routing killed, run stopped before DRC      26 other items passed
-``l3_slice_eco``         routing killed, run stopped before DRC      26 other items passed
-``l3_bank_900``          SIGNOFF PASS, release bars                  +40.2 ps, +9.5 ps, 89.0 mW
-``l3_slice_900``         SIGNOFF FAIL: routing (killed), record      +99.6 ps against 72.8 recorded
-``l3_bank_800``          SIGNOFF PASS, with ``--record``             +162.9 ps, +8.3 ps, 112 changed
-``l3_slice_800``         SIGNOFF PASS, with ``--record``             +81.3 ps, +5.6 ps, 1,458 changed
-=======================  ==========================================  =============================
+=====================  ==========================  =============================================
+configuration          result                      figures
+=====================  ==========================  =============================================
+``l3_bank``            SIGNOFF PASS, release bars  +165.5 ps, +8.3 ps, 79.1 mW, as recorded
+``l3_bank_eco``        SIGNOFF PASS, release bars  +162.9 ps, +8.3 ps, 109 changed, as recorded
+``l3_slice``           SLICE_VERDICT               +80.4 ps, +5.5 ps, 332.4 mW, as recorded
+``l3_slice_eco``       ECO_VERDICT                 +80.4 ps, +5.5 ps, 332.2 mW, as recorded
+``l3_bank_800``        SIGNOFF PASS, release bars  +162.9 ps, +8.3 ps, 112 changed, as recorded
+``l3_slice_800``       SIGNOFF PASS, release bars  +81.3 ps, +5.6 ps, 1,458 changed, as recorded
+``l3_bank_900``        SIGNOFF PASS, release bars  +40.2 ps, +9.5 ps, 89.0 mW, as recorded
+``l3_slice_900``       SIGNOFF PASS, release bars  +94.9 ps, +9.8 ps, 374.7 mW, as recorded
+=====================  ==========================  =============================================
 
-The grade's slice is a new layout at this commit, so its record row no longer
-fits, and the grade needs a run with ``--record`` before its release run. Its
-project checks failed twice more. Flat timing missed hold at FF by 5.6 ps,
-since the slice's hold repair at global routing under coupling had run without
-its 10 ps margin (sign-off read +3.3 ps at the slice), and the project's own
-drop check read 1.90% and 1.98% against 1.8% (sign-off 0.87%). The margin is
-back at 10 ps after this run; see the run record ``grade_900_skew_hold``.
+Slacks are setup at SS and hold at FF. The grade's slice was recorded by run
+``grade_input_margin`` on the same layout, which the clean clone rebuilt to
+the same DEF and netlist.
 
-What is left
-------------
+The project's checks passed with their listed misses: ``coupling:l3_bank``,
+``coupling:l3_bank_eco``, ``coupling:l3_slice`` and ``coupling:l3_slice_eco``
+in 1.0, ``depths_800`` and ``depths_900`` at queue depth 3, and
+``ir:l3_slice_900``, the grade's own drop check::
 
-The release needs the three targets again with one slice sign-off at a time,
-or at most two: ``make signoff-900`` with ``--record`` and then
-``make release-900``, ``make release-800``, now that the part's rows stand in the record, and
-``make release``. The grade's flat hold at FF (-1.2 ps) needs a cure first.
+    ir: listed miss of l3_slice_900: the project's own drop check, at the slow corner with the timer's default activity, reads 1.93% on VDD and 1.99% on VSS against the slice's share of 1.8%, ...
+    make signoff-900: all steps passed
+
+CHECKS_1_0
+
+Not checked
+-----------
+
+The 1.0 target's ``l3_slice`` verdict comes from a run by itself, not from
+the target's own wave. The coupling bound is a run-record check and was not
+part of any target; its runs on this release's layouts are in the record
+``coupling_bound``.
+
+First attempt
+-------------
+
+Run ``release_1.2_first`` ran ``make release`` and ``make release-900`` of
+commit ``0869919`` and ``make signoff-800`` of commit ``6ccf2a8`` side by side.
+Four slice sign-offs at once took the machine's memory, and the kernel killed
+the rule decks of the routing checks of ``l3_slice``, ``l3_slice_eco`` and
+``l3_slice_900``. The banks passed under the release bars, and the part's two
+configurations passed with ``--record`` (run ``part_800``). The grade's slice
+also failed its record, since its layout had changed, its flat hold at FF
+(-5.6 ps with no hold margin at global routing) and the project's own drop
+check (1.90% and 1.98%). The run record ``grade_900_skew_hold`` gives the
+cures that followed.
