@@ -17,7 +17,7 @@ command ran at 4 cores a configuration.
 target                 commit        clone and result
 =====================  ============  ==========================================
 ``make release-900``   ``a934c8c``   all steps passed, 104 minutes
-``make release``       ``a934c8c``   RELEASE_SLICE
+``make release``       ``a934c8c``   one slice killed by memory, 117 minutes
 ``make release-800``   ``a934c8c``   one check failed, 111 minutes
 ``make release-800``   ``defcb81``   RELEASE_800
 ``make release``       ``0a5e09b``   all steps passed, 119 minutes
@@ -37,8 +37,8 @@ off the ECO, so the files were missing::
 
 Commit ``defcb81`` has the check build the ECO's views and run the parasitics
 check of ``l3_bank_eco`` and ``l3_slice_eco`` alone, into its own folder. It
-changes nothing else, so the 1.0 and grade runs at its parent ``a934c8c``
-stand for it.
+and ``484e300`` before it change nothing else, so the 1.0 and grade runs at
+``a934c8c`` stand for it.
 
 Memory
 ------
@@ -56,7 +56,11 @@ That sign-off was stopped, and once the part's and the grade's slices had
 ended it was run again alone in the same clone, with the same command and the
 release bars, into a folder of its own
 (``signoff run signoff/l3_slice.toml -j 4 --release --out
-build/signoff/l3_slice_again``). SLICE_AGAIN
+build/signoff/l3_slice_again``). The target's summary named the killed run
+alone, and the run again passed every item, its record included::
+
+    make signoff: failed: signoff-slice
+    SIGNOFF PASS l3_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Results
 -------
@@ -66,8 +70,8 @@ configuration          result                      figures
 =====================  ==========================  =============================================
 ``l3_bank``            SIGNOFF PASS, release bars  +165.5 ps, +8.3 ps, 79.1 mW, as recorded
 ``l3_bank_eco``        SIGNOFF PASS, release bars  +162.9 ps, +8.3 ps, 109 changed, as recorded
-``l3_slice``           SLICE_VERDICT               +80.4 ps, +5.5 ps, 332.4 mW, as recorded
-``l3_slice_eco``       ECO_VERDICT                 +80.4 ps, +5.5 ps, 332.2 mW, as recorded
+``l3_slice``           SIGNOFF PASS, run alone     +80.4 ps, +5.5 ps, 332.4 mW, as recorded
+``l3_slice_eco``       SIGNOFF PASS, release bars  +80.4 ps, +5.5 ps, 332.2 mW, as recorded
 ``l3_bank_800``        SIGNOFF PASS, release bars  +162.9 ps, +8.3 ps, 112 changed, as recorded
 ``l3_slice_800``       SIGNOFF PASS, release bars  +81.3 ps, +5.6 ps, 1,458 changed, as recorded
 ``l3_bank_900``        SIGNOFF PASS, release bars  +40.2 ps, +9.5 ps, 89.0 mW, as recorded
@@ -86,7 +90,18 @@ in 1.0, ``depths_800`` and ``depths_900`` at queue depth 3, and
     ir: listed miss of l3_slice_900: the project's own drop check, at the slow corner with the timer's default activity, reads 1.93% on VDD and 1.99% on VSS against the slice's share of 1.8%, ...
     make signoff-900: all steps passed
 
-CHECKS_1_0
+In the 1.0 target every check passed, and all 16 spoiled-input cases failed
+as expected (``check-cases: 16 of 16 cases failed as expected``). Its mixed
+ring check read the grade slice of this release at 1.25 ns, +53.9 ps of setup
+and +88.7 ps of hold with coupling from a 1.0 slice into a grade slice, and
++224.3 ps and +56.7 ps the other way.
+
+The grade's routed slice as this release builds it is in
+``release_1.2_grade.png``, written by the flow's picture stage in the grade's
+clean clone.
+
+.. image:: release_1.2_grade.png
+   :width: 320
 
 Not checked
 -----------

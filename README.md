@@ -29,11 +29,11 @@ tools in `tools/`.
 
 ## Targets and results
 
-All four columns are those of run `release_1.2`, in which clean clones of
-commit `a934c8c` ran `make release`, `make release-800` and
-`make release-900` (run record `release_1.2`). The 1.0 and ECO columns equal
-release 1.0's figures. Timing is signed off at SS with 5% OCV, and hold also at
-FF. The ECO columns are the 1.0 design with the late change of the promotion
+All four columns are those of run `release_1.2`, in which clean clones ran
+`make release-800` at commit `defcb81` and `make release` and
+`make release-900` at commit `a934c8c`, two commits earlier (run record
+`release_1.2`). The 1.0 and ECO columns equal release 1.0's figures. Timing is
+signed off at SS with 5% OCV, and hold also at FF. The ECO columns are the 1.0 design with the late change of the promotion
 rule in every bank. The 800 MHz part is the ECO with its coupling cured by a
 second ECO on the routed layouts. The 900 MHz grade implements the same
 function, laid out anew at 1.111 ns.
@@ -77,14 +77,16 @@ it by the sign-off timer.
 
 ## Status
 
-Release 1.2 is commit `a934c8c`. In run `release_1.2`, three clean clones of
-it ran `make release`, `make release-800` and `make release-900`, with at most
-two slice sign-offs at a time: every configuration gave SIGNOFF PASS under the
-release bars, every project check passed with its listed misses true, and the
-spoiled-input cases failed as expected. Release 1.0 (commit `d14d5b4`) and
-release 1.1 (commit `f539693`) stay as they were signed off, and the grade's
-figures are now this release's. Later commits change only records and
-documents.
+Release 1.2 is commit `defcb81`. In run `release_1.2`, clean clones ran
+`make release-800` at that commit and `make release` and `make release-900`
+at `a934c8c`, whose two later commits change only the part's touched-endpoint
+check. Every configuration gave SIGNOFF PASS under the release bars, every
+project check passed with its listed misses true, and the spoiled-input cases
+failed as expected. One slice sign-off of the 1.0 target was killed by the
+machine's memory and was run again alone in the same clone (run record
+`release_1.2`). Release 1.0 (commit `d14d5b4`) and release 1.1 (commit
+`f539693`) stay as they were signed off, and the grade's figures are now this
+release's. Later commits change only records and documents.
 
 Closed: the specification and review tables, the protocol models, the RTL with
 the slice's bench and the bank's own bench, both levels and the ECO through
@@ -219,7 +221,7 @@ default 8 threads and needs about 15 GB of free disk, and results repeat
 exactly only at the same thread count.
 `make release-900` (or `make signoff-900`) does the same for the 900 MHz grade
 in `build/grade_900`: both levels, the bank's sign-off and then the slice's,
-and the grade's checks. Any target with `-900` appended runs in the grade's
+and the grade's checks, in 104 minutes. Any target with `-900` appended runs in the grade's
 folder, for instance `make place-bank-900`. `make retime-900` repeats the
 re-timing of the 1.0 layouts under the grade's constraints.
 `make signoff-800` builds the released levels and then the 800 MHz part's two
@@ -227,7 +229,7 @@ ECO stages, runs the sign-off command on `l3_bank_800` and then on
 `l3_slice_800`, writing their figures to the record, and then the project's
 checks on the part, each a 1.0 check with `-800` appended. `make release-800`
 runs the same under the release bars, which compare the figures with the
-record.
+record, in about 125 minutes.
 A slice's sign-off needs up to about 13 GB of memory while its routing check
 runs, so on a machine of 47 GB no more than two slice sign-offs should run at
 once, and release targets run side by side should be started some 30 minutes
