@@ -19,7 +19,7 @@ target                 commit        clone and result
 ``make release-900``   ``a934c8c``   all steps passed, 104 minutes
 ``make release``       ``a934c8c``   one slice killed by memory, 117 minutes
 ``make release-800``   ``a934c8c``   one check failed, 111 minutes
-``make release-800``   ``defcb81``   RELEASE_800
+``make release-800``   ``defcb81``   all steps passed, 108 minutes
 ``make release``       ``0a5e09b``   all steps passed, 119 minutes
 =====================  ============  ==========================================
 
@@ -36,9 +36,16 @@ off the ECO, so the files were missing::
     make signoff-800: failed: check-touched-endpoints-800
 
 Commit ``defcb81`` has the check build the ECO's views and run the parasitics
-check of ``l3_bank_eco`` and ``l3_slice_eco`` alone, into its own folder. It
-and ``484e300`` before it change nothing else, so the 1.0 and grade runs at
-``a934c8c`` stand for it.
+check of ``l3_bank_eco`` and ``l3_slice_eco`` alone, into its own folder. The
+target then passed whole in a clean clone of that commit::
+
+    touched endpoints, hold at FF: 8913, worst 0.6 ps after against 0.7 before (hold at FF u_req_in.head_valid$_DFF_P_/D, 0.7 before), 3768 lose over 1 ps, largest loss 74.7 ps
+    make signoff-800: all steps passed
+
+That commit and ``484e300`` before it change nothing else, so the 1.0 and
+grade runs at ``a934c8c`` stand for it. The landing check ``.ci/run`` passed
+14 of 14 steps in clean clones of ``a934c8c`` and of the records' commit
+``d680767``.
 
 Memory
 ------

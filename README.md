@@ -229,7 +229,7 @@ ECO stages, runs the sign-off command on `l3_bank_800` and then on
 `l3_slice_800`, writing their figures to the record, and then the project's
 checks on the part, each a 1.0 check with `-800` appended. `make release-800`
 runs the same under the release bars, which compare the figures with the
-record, in about 125 minutes.
+record, in 108 minutes.
 A slice's sign-off needs up to about 13 GB of memory while its routing check
 runs, so on a machine of 47 GB no more than two slice sign-offs should run at
 once, and release targets run side by side should be started some 30 minutes
