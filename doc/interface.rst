@@ -18,7 +18,7 @@ Ports
 
 Every port is registered inside the slice. Ready and valid outputs come from
 flops, so no output depends combinationally on an input. The slice has
-``SLICE_SCAN_CHAINS`` (48) scan chains.
+``SLICE_SCAN_CHAINS`` (50) scan chains.
 
 .. list-table:: Ports of l3_slice
    :header-rows: 1
@@ -891,7 +891,8 @@ is low. In ``shift`` the clock runs at 100 MHz, ``scan_en`` is high, and every
 flop of the slice, the ring stages included, shifts along one of 50 chains of
 about 500 flops from ``scan_in`` to ``scan_out``. Chains 0 to 25 are in the
 spine and chains 26 + 6b to 31 + 6b in bank b, in the bank order of section
-Addresses. ``scan_en`` also enables every clock gate.
+Addresses. ``scan_en`` also enables every clock gate. Shift leaves the
+functional state undefined, so a reset must follow it before ``func`` traffic.
 
 Bank partition interface
 ------------------------

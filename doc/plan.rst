@@ -280,7 +280,7 @@ The top routes only M7 over the banks, north-south, so every port lies within
 the spine's x range. The north edge carries ``req_``, ``rsp_`` and ``ring_in``
 (644 pins). The south edge carries ``ring_out``, ``miss_``, ``fill_``, ``wb_``
 (918 pins) and ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``
-(99 pins). Pins are on M5 and M7. Each ``ring_out`` bit sits at the x of its
+(103 pins). Pins are on M5 and M7. Each ``ring_out`` bit sits at the x of its
 ``ring_in`` bit, so slices abut. Counted from the die's first M5 track, the
 north edge's ports take every third track and the south edge's the two tracks
 between, so that where two slices abut no port meets a port of the other slice
