@@ -734,7 +734,7 @@ module l3_slice_waits_tb;
              QUEUE_DEPTH, offered[RD], offered[WR], offered[PF], accepted[RD], accepted[WR], accepted[PF]);
     $display("figures %s depth %0d: %0d FETCH, %0d WRITEBACK, %0d write acknowledges", run_name, QUEUE_DEPTH,
              fetches, writebacks, writes_done);
-    $display("figures %s depth %0d: reads answered per core%s", run_name, QUEUE_DEPTH, counts);
+    $display("figures %s depth %0d: reads answered per core, 0 to 7,%s", run_name, QUEUE_DEPTH, counts);
     $display("figures %s depth %0d: worst %0d younger reads of other cores passed a waiting read (%s)", run_name,
              QUEUE_DEPTH, worst_other, slot_name(worst_other_slot));
     $display("figures %s depth %0d: worst %0d younger reads of its own core passed a waiting read (%s)", run_name,
