@@ -4,6 +4,7 @@ WAITS_RUNS ?= starved_read retried_read
 WAITS_BUILD ?= $(BUILD)/waits
 WAITS_RUN_SECONDS ?= 120
 WAITS_THREADS ?= 4
+WAITS_PLUSARGS ?=
 
 waits_design := designs/l3_slice.json
 WAITS_SOURCES := $(wildcard tb/sram/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv \
