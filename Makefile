@@ -43,6 +43,7 @@ include tools/retime.mk
 -include formal/model.mk
 -include checks/checks.mk
 -include tb/tb.mk
+-include tb/waits.mk
 -include flow/handoff.mk
 -include flow/l3_800.mk
 

@@ -507,15 +507,34 @@ than 3 table entries, and the bank slot and other resources its lookup reserves
 are free. A retried lookup is eligible when its retry condition has cleared and
 the resources its lookup reserves are free. It needs no free table entry.
 
-A requester's candidate is its eligible retried lookup, the one in the lowest
-table entry if it has several, and otherwise its oldest eligible queue entry.
-Every requester has a credit counter. Among eligible requesters with credit, a
-rotating pointer picks the first after the last winner, and the winner loses
-one credit. When no eligible requester has credit, every counter reloads from
-its effective weight, and in the same cycle the pointer picks among the
-eligible requesters whose new credit is not zero, or among all eligible
-requesters if none has. At reset every counter is zero and the pointer starts at
-requester 0.
+A requester's candidate is its eligible retried lookup, the one first granted
+earliest if it has several, and otherwise its oldest eligible queue entry. A
+requester's retried lookups are thus granted again in the order of their first
+grants, among those eligible in the cycle.
+
+Every requester has a credit counter. The round robin runs in rounds. Among
+eligible requesters with credit, those not yet granted in the current round go
+first, and among them a rotating pointer picks the first after the last winner.
+If all of them have been granted in the round, the pointer picks among all of
+them. The winner loses one credit. A requester that loses while eligible,
+before it has been granted in the round, keeps its turn until it is granted,
+also through cycles in which it is not eligible. The round ends, and no
+requester counts as granted in it any more, once every eligible requester has
+been granted in it and no requester keeps a turn.
+
+When no eligible requester has credit, every counter reloads from its effective
+weight, and in the same cycle the pointer picks among the eligible requesters
+whose new credit is not zero, or among all eligible requesters if none has,
+whether or not they were granted in the round. At reset every counter is zero,
+no requester counts as granted, and the pointer starts at requester 0.
+
+A requester that waits while eligible with credit is therefore granted before
+any other requester is granted three times in those cycles, and before any is
+granted twice once it keeps a turn. Without credit it first waits for the
+credits that the other eligible requesters hold, since the counters reload only
+when none of them has credit left. Grants in cycles in which the waiting
+requester is not eligible, for example for want of response beats, do not
+count.
 
 While every table entry is taken, no lookup is granted from a queue, and
 retried lookups, evicts and installs are granted as usual. Evicts and installs

@@ -906,9 +906,35 @@ before each but the first.
      -
 
 ``make check-depths`` builds the testbench again at ``QUEUE_DEPTH`` 1 and 3 and
-runs every run. A run that fails at one of these depths must stand with its
-cause in ``tb/pending`` under the key ``depths:DEPTH:RUN``, and the check fails
-on any other failing run and on a listed run that passes.
+runs every run. A run that fails at one of these depths must stand in
+``tb/pending`` under the key ``depths:DEPTH:RUN``, with the message of its
+``ERROR`` lines quoted first in its cause. The check fails on any other failing
+run, on a listed run with an error line that lacks the message, and on a listed
+run that passes.
+
+The wait bench (``l3_slice_waits_tb``) is a second bench of the slice, written
+from section Arbitration of the Slice interface, and the sign-off runs it
+beside the slice testbench. Its two runs hold a waiting read to a bound on the
+younger reads that pass it. ``make check-waits`` runs both at ``QUEUE_DEPTH`` 1,
+2 and 3.
+
+.. list-table:: Wait bench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it checks
+   * - ``starved_read``
+     - With every weight at its reset value, cores 0 to 6 send ``RD``, ``WR``
+       and ``PF`` hits to four lines of one set for 20,000 edges while
+       ``rsp_ready`` is high for 1 to 5 edges and low for 50 to 900. A waiting
+       ``RD`` may be passed by at most 24 younger reads of other cores, one
+       round of the six other cores' demand credits at weight 4.
+   * - ``retried_read``
+     - Core 2 sends ``RD`` misses to new lines with every ready high and each
+       ``FETCH`` answered 40 edges later, so that reads are retried for want
+       of a fill-queue entry. A read may be passed by at most 8 younger reads
+       of its own core.
 
 The bank testbench is written from the Slice interface, section Bank partition
 interface, and drives the bank's ports alone. It keeps a model of every way

@@ -108,6 +108,10 @@ module l3_arbiter
   logic [REQUESTERS-1:0] pick_any;
   logic [REQUESTERS-1:0] winner;
   logic [REQUESTERS-1:0] last_winner;
+  logic [REQUESTERS-1:0] served;
+  logic [REQUESTERS-1:0] owed;
+  logic [REQUESTERS-1:0] unserved;
+  logic round_over;
   logic [REQUESTERS-1:0] requester_alloc;
   logic use_credit;
 
@@ -185,6 +189,15 @@ module l3_arbiter
     return (|late) ? first_set(late) : first_set(request);
   endfunction
 
+  // requesters not yet served in the round first, then the rest
+  function automatic logic [REQUESTERS-1:0] round_pick(input logic [REQUESTERS-1:0] request,
+                                                      input logic [REQUESTERS-1:0] waiting,
+                                                      input logic [REQUESTERS-1:0] after);
+    logic [REQUESTERS-1:0] first;
+    first = request & waiting;
+    return (|first) ? rotate_pick(first, after) : rotate_pick(request, after);
+  endfunction
+
   function automatic logic [2:0] install_next(input logic [2:0] pointer);
     return (pointer == 3'(INSTALL_DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
   endfunction
@@ -250,9 +263,18 @@ module l3_arbiter
     end
   end
 
+  // rounds
+  // A requester that loses before it is served in the round is owed a turn,
+  // and the round cannot end until it is served. It thus keeps its turn
+  // through the cycles in which it is not eligible, wherever grants to others
+  // moved the pointer in them. The reload pick ignores rounds, so that a
+  // heavier weight still buys nothing at queue depth 1.
+  assign round_over = !(|owed) && !(|(lookup_request & ~served));
+  assign unserved = round_over ? '1 : ~served;
+
   // picks with credit, with weight and among all, in parallel
   assign use_credit = |with_credit;
-  assign pick_credit = rotate_pick(with_credit, after_last);
+  assign pick_credit = round_pick(with_credit, unserved, after_last);
   assign pick_weight = rotate_pick(with_weight, after_last);
   assign pick_any = rotate_pick(lookup_request, after_last);
 
@@ -295,9 +317,13 @@ module l3_arbiter
       credit <= '0;
       credit_left <= '0;
       last_winner <= '0;
+      served <= '0;
+      owed <= '0;
     end
     else if (lookup_grant) begin
       last_winner <= winner;
+      served <= (round_over ? '0 : served) | winner;
+      owed <= (owed | (lookup_request & unserved)) & ~winner;
       for (int r = 0; r < REQUESTERS; r++) begin
         if (use_credit) begin
           if (winner[r]) begin

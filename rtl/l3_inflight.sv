@@ -77,6 +77,8 @@ module l3_inflight
   logic [INFLIGHT_ENTRIES-1:0] waiting;
   logic [INFLIGHT_ENTRIES-1:0] alloc_waiting;
   logic [INFLIGHT_ENTRIES-1:0] eligible;
+  logic [INFLIGHT_ENTRIES-1:0][INFLIGHT_ENTRIES-1:0] older;
+  logic [INFLIGHT_ENTRIES-1:0][INFLIGHT_ENTRIES-1:0] same_requester;
 
   // share of each requester
   logic [REQUESTERS-1:0] below;
@@ -236,23 +238,44 @@ module l3_inflight
     end
   end
 
-  // retried lookups on offer, the lowest entry of each requester
+  // order of first grants
+  // One flop for each pair of entries says which of the two was taken first.
+  // Only a take moves an entry behind the others, so a retried lookup keeps
+  // its place however often the entries below it are freed and taken again.
+  for (genvar first = 0; first < INFLIGHT_ENTRIES; first++) begin : order
+    assign older[first][first] = 1'b0;
+    for (genvar second = first + 1; second < INFLIGHT_ENTRIES; second++) begin : pair
+      logic first_older;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          first_older <= 1'b1;
+        end
+        else if (take[first] || take[second]) begin
+          first_older <= take[second];
+        end
+      end
+
+      assign older[second][first] = first_older;
+      assign older[first][second] = !first_older;
+    end
+  end
+
+  // retried lookups on offer, the oldest of each requester
   always_comb begin
     for (int t = 0; t < INFLIGHT_ENTRIES; t++) begin
       eligible[t] = (waiting[t] | (alloc_waiting[t] & (|(core_select[t] & fill_free))))
                   & (|(bank_select[t] & bank_free))
                   & (!read[t] | read_return_free);
+      for (int u = 0; u < INFLIGHT_ENTRIES; u++) begin
+        same_requester[t][u] = requester[u] == requester[t];
+      end
     end
   end
 
   always_comb begin
     for (int t = 0; t < INFLIGHT_ENTRIES; t++) begin
-      offer[t] = eligible[t];
-      for (int u = 0; u < t; u++) begin
-        if (eligible[u] && requester[u] == requester[t]) begin
-          offer[t] = 1'b0;
-        end
-      end
+      offer[t] = eligible[t] & ~|(eligible & same_requester[t] & older[t]);
     end
   end
 

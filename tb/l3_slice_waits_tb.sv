@@ -158,8 +158,11 @@ module l3_slice_waits_tb;
 
   // clock
   initial begin
+    real period_ns;
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
-      #0.625;
+      #(period_ns / 2.0);
       clk = ~clk;
     end
   end
