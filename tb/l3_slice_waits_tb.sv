@@ -2,10 +2,14 @@
 
 module l3_slice_waits_tb;
 
+  // The sign-off builds the slice as it stands, without parameters, and only make check-waits
+  // defines BENCH_QUEUE_DEPTH.
 `ifdef BENCH_QUEUE_DEPTH
   localparam int QUEUE_DEPTH = `BENCH_QUEUE_DEPTH;
+  `define WAITS_DUT_PARAMETERS #(.QUEUE_DEPTH(`BENCH_QUEUE_DEPTH))
 `else
   localparam int QUEUE_DEPTH = 2;
+  `define WAITS_DUT_PARAMETERS
 `endif
 
   localparam int CORES = 8;
@@ -85,7 +89,7 @@ module l3_slice_waits_tb;
   logic [255:0] wb_data;
   logic [15:0] wb_hdr;
 
-  l3_slice #(.QUEUE_DEPTH(QUEUE_DEPTH)) dut (
+  l3_slice `WAITS_DUT_PARAMETERS dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
