@@ -11,7 +11,7 @@ help:
 	@echo "bank: synth-bank ... place-bank clock-tree-bank global-route-bank detailed-route-bank final-bank gds-bank views-bank"
 	@echo "slice: synth-slice ... place-slice clock-tree-slice global-route-slice detailed-route-slice final-slice gds-slice views-slice"
 	@echo "handoff: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff"
-	@echo "checks: check-floorplan-bank check-floorplan-slice check-scan-bank check-scan-slice check-xprop check-vt check-flat-timing check-ring-abutment check-coupling check-ir-bank check-ir-slice, and check-cases on spoiled inputs"
+	@echo "checks: check-floorplan-bank check-floorplan-slice check-scan-bank check-scan-slice check-xprop check-vt check-flat-timing check-ring-abutment check-coupling check-ir-bank check-ir-slice check-waits, and check-cases on spoiled inputs"
 	@echo "900 MHz grade: signoff-900 (release-900), and any target above with -900 appended, such as place-bank-900"
 	@echo "800 MHz part: signoff-800 (release-800), bank-800, slice-800, and any check above with -800 appended"
 	@echo "ci: the bank through placement, and the equivalence of its placed netlist"
@@ -62,7 +62,7 @@ signoff_runs := $(signoff_banks) $(signoff_slices)
 signoff_checks := check-floorplan-bank check-floorplan-slice check-scan-bank check-scan-slice check-xprop check-vt \
   check-flat-timing check-flat-timing-eco check-ring-abutment check-ring-abutment-eco check-ring-coupling \
   check-ring-coupling-eco check-ring-mixed check-coupling check-coupling-eco check-coupling-bank check-coupling-bank-eco \
-  check-ir-bank check-ir-slice check-power-sources check-depths check-cases
+  check-ir-bank check-ir-slice check-power-sources check-depths check-waits check-cases
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 # A release runs the same steps with the sign-off's release bars.

@@ -44,8 +44,27 @@ check-waits:
 	    else \
 	      [ $$code = 124 ] && why="timed out after $(WAITS_RUN_SECONDS) s, " || why=""; \
 	      printf 'depth %s %-14s %6.1f s  FAIL, %ssee %s\n' $$depth $$run $$seconds "$$why" $$log; status=1; \
+	      grep -m1 '^ERROR' $$log | sed 's/^/  /'; \
 	    fi; \
 	  done; \
 	done; \
 	if [ $$status = 0 ]; then echo "check-waits: passed"; else echo "check-waits: failed"; fi; \
 	exit $$status
+
+# bad-input cases
+# Each spoils a copy of one arbitration source with its file from tests/cases, the first by
+# taking away the rounds and the second by offering each requester's lowest retried entry, and
+# runs the bench at depth 2 on it.
+CASES += waits-rounds waits-retries
+
+waits_case_target = check-waits WAITS_DEPTHS=2 WAITS_BUILD=$(CASES_BUILD)/$(1)/bench \
+  'WAITS_SOURCES=$(patsubst $(2),$(CASES_BUILD)/$(1)/$(notdir $(2)),$(WAITS_SOURCES))'
+
+.PHONY: check-case-waits-rounds check-case-waits-retries
+check-case-waits-rounds:
+	@$(call case_input,waits-rounds,$(call edited_copy,tests/cases/waits_rounds_ignored.sed,rtl/l3_arbiter.sv,$(CASES_BUILD)/waits-rounds/l3_arbiter.sv))
+	@$(call case_check,waits-rounds,$(call waits_case_target,waits-rounds,rtl/l3_arbiter.sv),read of core [0-9]+ tag [0-9]+ waited [0-9]+ edges while [0-9]+ younger reads of other cores were answered)
+
+check-case-waits-retries:
+	@$(call case_input,waits-retries,$(call edited_copy,tests/cases/waits_retries_lowest_entry.sed,rtl/l3_inflight.sv,$(CASES_BUILD)/waits-retries/l3_inflight.sv))
+	@$(call case_check,waits-retries,$(call waits_case_target,waits-retries,rtl/l3_inflight.sv),read tag [0-9]+ of core [0-9]+ waited [0-9]+ edges while [0-9]+ younger reads of its core were answered)

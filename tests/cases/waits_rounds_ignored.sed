@@ -1,0 +1,1 @@
+s/^    first = request & waiting;$/    first = '0;/
