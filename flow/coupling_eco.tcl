@@ -299,7 +299,11 @@ proc slower_drivers {victims} {
   set changed 0
   foreach {name change} $victims {
     if {[llength [failing_ends min]] == 0} break
-    set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+
+    # A repeater of an earlier round may have split the victim's net, which then has a new name.
+    set net [get_nets -quiet $name]
+    if {$net eq ""} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {$driver eq ""} continue
     set inst [get_cells -of_objects $driver]
     set master [get_property $inst ref_name]

@@ -36,12 +36,13 @@ export SPINE_SCAN_CHAINS ?= 26
 
 # The 900 MHz grade repairs under the router's coupling-aware delays, clocks the request gates
 # later and repairs its input registers' hold on the routed layout with a margin. All are off in
-# 1.0, whose settings word stays as it was.
+# 1.0, which repairs hold alone on the routed layout, without coupling.
 export SLICE_COUPLING_REPAIR ?= 0
 export SLICE_REQUEST_GATE_DELAY ?= 0
 export SLICE_INPUT_HOLD_MARGIN ?= 0
+export SLICE_ROUTED_HOLD_MARGIN ?= 8
 slice_settings = $(strip $(SPINE_WIDTH) $(BANK_CHANNEL) $(SPINE_SCAN_CHAINS) $(THREADS) \
-  $(if $(filter-out 0,$(SLICE_COUPLING_REPAIR)),coupling-repair) \
+  $(if $(filter-out 0,$(SLICE_COUPLING_REPAIR)),coupling-repair,routed-hold-margin-$(SLICE_ROUTED_HOLD_MARGIN)) \
   $(if $(filter-out 0,$(SLICE_REQUEST_GATE_DELAY)),request-gate-delay-$(SLICE_REQUEST_GATE_DELAY)) \
   $(if $(filter-out 0,$(SLICE_INPUT_HOLD_MARGIN)),input-hold-margin-$(SLICE_INPUT_HOLD_MARGIN)))
 

@@ -273,8 +273,11 @@ module l3_arbiter
   assign unserved = round_over ? '1 : ~served;
 
   // picks with credit, with weight and among all, in parallel
+  // The pick with credit takes the served flops as they stand. At the end of
+  // a round every eligible requester is served, so it falls back to the
+  // pointer as a new round would, and the late round_over stays off the path.
   assign use_credit = |with_credit;
-  assign pick_credit = round_pick(with_credit, unserved, after_last);
+  assign pick_credit = round_pick(with_credit, ~served, after_last);
   assign pick_weight = rotate_pick(with_weight, after_last);
   assign pick_any = rotate_pick(lookup_request, after_last);
 

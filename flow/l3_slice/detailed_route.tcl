@@ -40,6 +40,16 @@ if {$::env(SLICE_COUPLING_REPAIR)} {
   keep_noise_cures_off
 }
 
+# hold repair on the routed layout
+# Without coupling the slice repairs hold alone here, since global routing's estimate can clock a
+# ring stage's first registers some 15 ps earlier than the extracted wires do.
+if {!$::env(SLICE_COUPLING_REPAIR) && $::env(SLICE_ROUTED_HOLD_MARGIN) > 0} {
+  routed_repair $platform/rcx_patterns.rules 0 $::env(SLICE_ROUTED_HOLD_MARGIN)
+  puts "after the routed hold repair"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 # The database and DEF are saved before extraction, which drops the router's
 # patches.
 save_stage 5_3_route
