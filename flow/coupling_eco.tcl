@@ -151,10 +151,18 @@ proc route_apart {nets} {
   foreach name $nets {
     assign_ndr -ndr double_spacing -net $name
   }
-  reroute $nets
+  reroute $nets 0
+
+  # Where the doubled spacing does not fit, the router leaves violations, and the wires would
+  # not extract. The trial then ends here, to be taken back.
+  if {[file size $::eco_reports/eco_route_drc.rpt] > 0} {
+    return 0
+  }
+  extract_for_timing $::eco_rules -pairs
+  return 1
 }
 
-proc reroute {nets} {
+proc reroute {nets {extract 1}} {
   global_route -start_incremental
   foreach name $nets {
     set net [$::block findNet $name]
@@ -166,7 +174,9 @@ proc reroute {nets} {
   lassign $::eco_layers bottom top
   detailed_route -output_drc $::eco_reports/eco_route_drc.rpt -bottom_routing_layer $bottom \
     -top_routing_layer $top -verbose 0
-  extract_for_timing $::eco_rules -pairs
+  if {$extract} {
+    extract_for_timing $::eco_rules -pairs
+  }
 }
 
 # placement

@@ -45,11 +45,13 @@ foreach {net change} [concat $setup_victims $hold_victims] {
   puts [format "  %s %.1f ps" $net $change]
 }
 start_trial
-route_apart $apart
-set routed [figures "with coupling, victims routed apart"]
-set kept [expr {[dict get $routed setup_ends] + [dict get $routed hold_ends] <
-  [dict get $before setup_ends] + [dict get $before hold_ends] &&
-  [dict get $routed setup] >= min(0, [dict get $before setup]) && [dict get $routed hold] >= min(0, [dict get $before hold])}]
+set kept 0
+if {[route_apart $apart]} {
+  set routed [figures "with coupling, victims routed apart"]
+  set kept [expr {[dict get $routed setup_ends] + [dict get $routed hold_ends] <
+    [dict get $before setup_ends] + [dict get $before hold_ends] &&
+    [dict get $routed setup] >= min(0, [dict get $before setup]) && [dict get $routed hold] >= min(0, [dict get $before hold])}]
+}
 close_trial $kept
 puts "routing apart [expr {$kept ? {kept} : {taken back}}] on [llength $apart] nets"
 

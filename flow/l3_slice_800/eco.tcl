@@ -35,17 +35,20 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 -field
 
 # cure 1: routing apart
 # The victims that coupling slows by 20 ps or more, or hastens by 2 ps, are routed at double
-# spacing in a trial, which stays only if fewer ends fail and neither worst slack falls.
+# spacing in a trial, which stays only if the router leaves no violation, fewer ends fail and
+# neither worst slack falls.
 set setup_victims [victims max 20]
 set hold_victims [victims min 2]
 set apart [lsort -unique [concat [dict keys $setup_victims] [dict keys $hold_victims]]]
 puts "victims: [dict size $setup_victims] for setup, [dict size $hold_victims] for hold"
 start_trial
-route_apart $apart
-set routed [figures "with coupling, victims routed apart"]
-set kept [expr {[dict get $routed setup_ends] + [dict get $routed hold_ends] <
-  [dict get $before setup_ends] + [dict get $before hold_ends] &&
-  [dict get $routed setup] >= [dict get $before setup] && [dict get $routed hold] >= min(0, [dict get $before hold])}]
+set kept 0
+if {[route_apart $apart]} {
+  set routed [figures "with coupling, victims routed apart"]
+  set kept [expr {[dict get $routed setup_ends] + [dict get $routed hold_ends] <
+    [dict get $before setup_ends] + [dict get $before hold_ends] &&
+    [dict get $routed setup] >= [dict get $before setup] && [dict get $routed hold] >= min(0, [dict get $before hold])}]
+}
 close_trial $kept
 puts "routing apart [expr {$kept ? {kept} : {taken back}}] on [llength $apart] nets"
 
