@@ -76,8 +76,9 @@ check-coupling-bank: ; @$(call coupling_bank,$(or $(BANK_SIGNOFF),l3_bank),$(BAN
 check-coupling-bank-eco: ; @$(call coupling_bank,l3_bank_eco,$(BANK_ECO_BUILD)/6_final.odb)
 
 # bad inputs
-# The ring outputs' setup budget is raised from 440 to 720 ps, which leaves their paths some
-# 10 ps of slack without coupling and takes them below the worst end of the real layout with it.
+# The ring outputs' setup budget is raised from 440 to 704 ps, which leaves their paths under
+# 2 ps of slack without coupling and takes them just below the worst end of the real layout with
+# it, since the slice fails the check on its own by 275.6 ps.
 # The func constraints are copied beside the spoiled file that they source.
 coupling_case = $(CASES_BUILD)/coupling
 .PHONY: check-case-coupling check-case-coupling-bank check-case-coupling-views

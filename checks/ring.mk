@@ -43,9 +43,14 @@ RING_COUPLING_SDC ?= $(SLICE_SDC)
 RING_COUPLING_LOGS ?= $(CHECKS_BUILD)/ring_coupling
 RING_COUPLING_CORNERS ?= slow fast
 
+# A pair that misses may stand in tb/pending as 'ring:UPPER:LOWER "MESSAGE" cause'. It then
+# passes only when each of its error lines contains MESSAGE and every step left its slack, and a
+# listed pair that meets fails, so that the list stays exact.
+RING_MISSES ?= tb/pending
+
 # Words: upper name, database and bank views, lower name, database and bank views, constraints.
-# Sets status to 1 when a step fails or leaves no slack.
-ring_pair = folder=$(RING_COUPLING_LOGS)/$(1)_into_$(4); mkdir -p $$folder; \
+# Sets status to 1 when a step fails or leaves no slack, unless the pair's miss is listed.
+ring_pair = folder=$(RING_COUPLING_LOGS)/$(1)_into_$(4); mkdir -p $$folder; pair=0; unread=0; \
   for corner in $(RING_COUPLING_CORNERS); do \
     rm -f $$folder/*.$$corner $$folder/*.$$corner.log; \
     export RING_CORNER=$$corner RING_SDC=$(7) RING_PAIR="$(1) into $(4)" \
@@ -55,13 +60,22 @@ ring_pair = folder=$(RING_COUPLING_LOGS)/$(1)_into_$(4); mkdir -p $$folder; \
     RING_STEP=launch RING_DATABASE=$(2) RING_BANK_VIEWS=$(3) \
       $(CHECK_LAYOUT) -log $$folder/launch.$$corner.log checks/ring_coupling.tcl > /dev/null && \
     RING_STEP=capture RING_DATABASE=$(5) RING_BANK_VIEWS=$(6) \
-      $(CHECK_LAYOUT) -log $$folder/capture.$$corner.log checks/ring_coupling.tcl > /dev/null || status=1; \
+      $(CHECK_LAYOUT) -log $$folder/capture.$$corner.log checks/ring_coupling.tcl > /dev/null || pair=1; \
     for step in loads launch capture; do \
       test -e $$folder/$$step.$$corner.log && grep -hE '^ring |^Error' $$folder/$$step.$$corner.log; \
     done; \
     grep -qE '^ring [a-z]+ at [A-Z]+: worst slack .* with coupling' $$folder/capture.$$corner.log 2> /dev/null || \
-      { echo "ring coupling: no slack figures of $(1) into $(4) at the $$corner corner"; status=1; }; \
-  done
+      { echo "ring coupling: no slack figures of $(1) into $(4) at the $$corner corner"; pair=1; unread=1; }; \
+  done; \
+  row=$$(awk -v key="ring:$(1):$(4)" '$$1 == key { $$1 = ""; sub(/^ +/, ""); print }' $(RING_MISSES)); \
+  message=$$(printf '%s\n' "$$row" | sed -n 's/^"\([^"]*\)".*/\1/p'); \
+  errors=$$(cat $$folder/*.log | grep -c '^Error'); \
+  others=$$(cat $$folder/*.log | grep '^Error' | grep -cvF -- "$$message"); \
+  if [ -n "$$row" ] && [ $$pair = 1 ] && [ $$unread = 0 ] && [ -n "$$message" ] && [ $$errors -gt 0 ] && [ $$others = 0 ]; then \
+    echo "ring coupling: listed miss of $(1) into $(4): $$row"; \
+  elif [ -n "$$row" ] && [ $$pair = 0 ]; then \
+    echo "ring coupling: $(1) into $(4) meets, but is listed as a miss"; status=1; \
+  elif [ $$pair = 1 ]; then status=1; fi
 
 .PHONY: check-ring-coupling check-ring-coupling-eco check-ring-mixed check-case-ring-coupling
 check-ring-coupling:
@@ -86,11 +100,11 @@ check-ring-mixed: grade-ring-inputs
 	$(call ring_pair,$(RING_OTHER_NAME),$(RING_OTHER_DATABASE),$(RING_OTHER_VIEWS),$(RING_COUPLING_NAME),$(RING_COUPLING_DATABASE),$(RING_COUPLING_VIEWS),$(RING_MIXED_SDC)); \
 	test $$status = 0
 
-# The released slice's layout with the wire of ring_out[10] made long, a dead end of 450 um on
-# the free M7 track north of its pin. Without coupling the bit keeps some 400 ps of setup slack,
-# near the worst of the real layout, and only the coupled timing takes it below zero. The setup
-# corner alone is timed.
+# The slice's layout with the wire of ring_out[4] made long, a dead end of 450 um on the free M7
+# track north of its pin, the longest such track of any bit. Without coupling the bit keeps some
+# 320 ps of setup slack, and only the coupled timing takes it below zero. The setup corner alone
+# is timed.
 ring_coupling_case = $(CASES_BUILD)/ring-coupling
 check-case-ring-coupling:
-	@$(call case_input,ring-coupling,$(call edited_database,tests/cases/ring_coupling_output_wire_long.tcl,$(RING_COUPLING_DATABASE),$(ring_coupling_case)/l3_slice.odb,CASE_BIT=10 CASE_LENGTH=450))
-	@$(call case_check,ring-coupling,check-ring-coupling RING_COUPLING_DATABASE=$(ring_coupling_case)/l3_slice.odb RING_COUPLING_CORNERS=slow,ring setup at SS below zero at bit 10 with coupling: worst slack -[0-9.]+ ps)
+	@$(call case_input,ring-coupling,$(call edited_database,tests/cases/ring_coupling_output_wire_long.tcl,$(RING_COUPLING_DATABASE),$(ring_coupling_case)/l3_slice.odb,CASE_BIT=4 CASE_LENGTH=450))
+	@$(call case_check,ring-coupling,check-ring-coupling RING_COUPLING_DATABASE=$(ring_coupling_case)/l3_slice.odb RING_COUPLING_CORNERS=slow,ring setup at SS below zero at bit 4 with coupling: worst slack -[0-9.]+ ps)

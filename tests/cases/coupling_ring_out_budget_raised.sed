@@ -1,1 +1,1 @@
-/ring_out\[\*\]/s/-max 440/-max 720/
+/ring_out\[\*\]/s/-max 440/-max 704/
