@@ -35,6 +35,7 @@ run                     stage reached      WNS     TNS  hold             overflo
 ``part_800``            ECO, sign-off      +81.3   0    +5.6 (FF)        as 1.0    0          8,503 um2 of cells
 ``grade_input_margin``  grade slice        +94.9   0    +9.8 (FF)        not read  not run    9,016 um2 of cells
 ``release_1.2``         all eight, release +94.9   0    +9.8 (FF)        not read  0          as above
+``arbitration_waits``   all eight, record  +65.1   0    +10.9 (FF)       not read  0          8,656 um2 of cells
 ======================  =================  ======  ===  ===============  ========  =========  ==================
 
 The rows from ``grade_900_retime`` to ``grade_margin_10``, ``grade_input_margin``
@@ -42,7 +43,9 @@ and ``release_1.2`` give the 900 MHz slice, and ``part_800`` the 800 MHz
 part's slice. The re-timing timed the 1.0
 layouts again and computed no total, and the release 1.1 row gives the grade,
 whose 1.0 configurations read as in ``release_1.0``. The bound of the coupling
-model times paths, not whole layouts.
+model times paths, not whole layouts. The ``arbitration_waits`` row gives the
+1.0 configuration's slice, laid out again on the repaired arbitration, and its
+record gives the part and the grade.
 
 The overflow column counts the tracks over the router's adjusted capacity at
 global routing, all of which lie within the tracks that exist. The DRC counts

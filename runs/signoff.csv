@@ -24,18 +24,18 @@ l3_bank_800,setup_slack_ns,0.162904
 l3_bank_800,synth_cells,7795
 l3_bank_800,timed_endpoints,14522
 l3_bank_800,wire_length_um,306042
-l3_bank_900,cell_area_um2,2018.11
+l3_bank_900,cell_area_um2,2042.83
 l3_bank_900,core_area_um2,12835.1
 l3_bank_900,die_area_um2,29561.2
 l3_bank_900,excepted_endpoints,0
 l3_bank_900,exceptions,1
-l3_bank_900,hold_slack_ns,0.009502
+l3_bank_900,hold_slack_ns,0.009501
 l3_bank_900,period_ns,1.111
-l3_bank_900,power_mw,88.9439
-l3_bank_900,setup_slack_ns,0.040245
+l3_bank_900,power_mw,89.0408
+l3_bank_900,setup_slack_ns,0.040228
 l3_bank_900,synth_cells,8028
 l3_bank_900,timed_endpoints,14522
-l3_bank_900,wire_length_um,299188
+l3_bank_900,wire_length_um,300632
 l3_bank_eco,cell_area_um2,1946.87
 l3_bank_eco,core_area_um2,12835.1
 l3_bank_eco,die_area_um2,29561.2
@@ -53,65 +53,64 @@ l3_slice,bench_hit_bits_per_cycle,256
 l3_slice,bench_hit_latency_cycles,9
 l3_slice,bench_one_core_bits_per_cycle,256
 l3_slice,bench_ring_latency_cycles,2
-l3_slice,cell_area_um2,8493.96
+l3_slice,cell_area_um2,8655.56
 l3_slice,core_area_um2,167573
 l3_slice,die_area_um2,167573
 l3_slice,excepted_endpoints,0
 l3_slice,exceptions,1
-l3_slice,hold_slack_ns,0.005478
+l3_slice,hold_slack_ns,0.01093
 l3_slice,period_ns,1.25
-l3_slice,power_mw,332.385
-l3_slice,setup_slack_ns,0.080374
-l3_slice,synth_cells,32974
-l3_slice,timed_endpoints,56434
-l3_slice,wire_length_um,1.05417e+06
+l3_slice,power_mw,332.441
+l3_slice,setup_slack_ns,0.06508
+l3_slice,synth_cells,33252
+l3_slice,timed_endpoints,56674
+l3_slice,wire_length_um,1.0601e+06
 l3_slice_800,bench_hit_bits_per_cycle,256
 l3_slice_800,bench_hit_latency_cycles,9
 l3_slice_800,bench_one_core_bits_per_cycle,256
 l3_slice_800,bench_ring_latency_cycles,2
-l3_slice_800,cell_area_um2,8502.75
+l3_slice_800,cell_area_um2,9167.1
 l3_slice_800,core_area_um2,167573
 l3_slice_800,die_area_um2,167573
 l3_slice_800,excepted_endpoints,0
 l3_slice_800,exceptions,1
-l3_slice_800,hold_slack_ns,0.005604
+l3_slice_800,hold_slack_ns,0.007623
 l3_slice_800,period_ns,1.25
-l3_slice_800,power_mw,332.266
-l3_slice_800,setup_slack_ns,0.081308
-l3_slice_800,synth_cells,32974
-l3_slice_800,timed_endpoints,56434
-l3_slice_800,top_changed_cells,1458
-l3_slice_800,wire_length_um,1.05432e+06
+l3_slice_800,power_mw,333.544
+l3_slice_800,setup_slack_ns,0.103617
+l3_slice_800,synth_cells,33220
+l3_slice_800,timed_endpoints,56674
+l3_slice_800,wire_length_um,1.06664e+06
 l3_slice_900,bench_hit_bits_per_cycle,256
 l3_slice_900,bench_hit_latency_cycles,9
 l3_slice_900,bench_one_core_bits_per_cycle,256
 l3_slice_900,bench_ring_latency_cycles,2
-l3_slice_900,cell_area_um2,9015.6
+l3_slice_900,cell_area_um2,9002.52
 l3_slice_900,core_area_um2,167573
 l3_slice_900,die_area_um2,167573
 l3_slice_900,excepted_endpoints,0
 l3_slice_900,exceptions,1
-l3_slice_900,hold_slack_ns,0.009838
+l3_slice_900,hold_slack_ns,0.010094
 l3_slice_900,period_ns,1.111
-l3_slice_900,power_mw,374.745
-l3_slice_900,setup_slack_ns,0.094853
-l3_slice_900,synth_cells,32997
-l3_slice_900,timed_endpoints,56434
-l3_slice_900,wire_length_um,1.07347e+06
+l3_slice_900,power_mw,374.79
+l3_slice_900,setup_slack_ns,0.066119
+l3_slice_900,synth_cells,33624
+l3_slice_900,timed_endpoints,56674
+l3_slice_900,wire_length_um,1.05108e+06
 l3_slice_eco,bench_hit_bits_per_cycle,256
 l3_slice_eco,bench_hit_latency_cycles,9
 l3_slice_eco,bench_one_core_bits_per_cycle,256
 l3_slice_eco,bench_ring_latency_cycles,2
-l3_slice_eco,cell_area_um2,8493.96
+l3_slice_eco,cell_area_um2,8655.56
 l3_slice_eco,core_area_um2,167573
 l3_slice_eco,die_area_um2,167573
 l3_slice_eco,excepted_endpoints,0
 l3_slice_eco,exceptions,1
-l3_slice_eco,hold_slack_ns,0.005478
+l3_slice_eco,hold_slack_ns,0.01093
 l3_slice_eco,period_ns,1.25
-l3_slice_eco,power_mw,332.223
-l3_slice_eco,setup_slack_ns,0.080374
-l3_slice_eco,synth_cells,32974
-l3_slice_eco,timed_endpoints,56434
+l3_slice_eco,power_mw,332.5
+l3_slice_eco,setup_slack_ns,0.06508
+l3_slice_eco,synth_cells,33252
+l3_slice_eco,timed_endpoints,56674
 l3_slice_eco,top_changed_cells,0
-l3_slice_eco,wire_length_um,1.05417e+06
+l3_slice_eco,wire_length_um,1.0601e+06
