@@ -9,7 +9,7 @@ and the structure behind them in the Slice plan. These notes give what the chip
 must do around the slice, and what the hand-off views contain.
 
 Layout figures below are read from the final layouts of both levels at the
-current revision. Sign-off figures are those of run ``release_1.0``.
+current revision. Sign-off figures are those of run ``arbitration_waits``.
 
 Outlines and pins
 -----------------
@@ -167,13 +167,15 @@ x = 135.0, 145.8, 156.6, 167.4 and 178.2 um.
 The segment takes exactly two cycles through the slice, and its flops are
 neither reset nor gated.
 
-A column of slices runs at the clock of its slowest slice. A 1.0 slice and a
-900 MHz grade slice may abut in either order at 1.25 ns. The project's check
-``check-ring-mixed`` times both orders under the release's constraints, each
+A column of slices runs at the clock of its slowest slice. A 900 MHz grade
+slice may sit above a slice of the 1.0 configuration at 1.25 ns, but a 1.0
+slice above a grade slice misses the ring's setup with coupling at one bit,
+which the open list holds as ``ring:l3_slice:l3_slice_900``. The project's
+check ``check-ring-mixed`` times both orders under the 1.0 constraints, each
 slice on its own layout with its own bank views and its own clock arrival,
-plainly and with the router's coupling-aware delays. It takes both ``clk`` pins
-to see the edge at the same time. Run ``release_1.2`` read these worst
-slacks, with the grade slice of that release.
+plainly and with the router's coupling-aware delays. It takes both ``clk``
+pins to see the edge at the same time. Run ``arbitration_waits`` read these
+worst slacks.
 
 .. list-table:: Mixed pairs at 1.25 ns, worst slack
    :header-rows: 1
@@ -185,22 +187,21 @@ slacks, with the grade slice of that release.
      - setup at SS, plain
      - hold at FF, plain
    * - ``l3_slice`` into ``l3_slice_900``
-     - 53.9 ps (bit 184)
-     - 88.7 ps (bit 299)
-     - 356.5 ps
-     - 152.7 ps
+     - -12.6 ps (bit 250)
+     - 120.4 ps (bit 121)
+     - 282.1 ps
+     - 191.5 ps
    * - ``l3_slice_900`` into ``l3_slice``
-     - 224.3 ps (bit 170)
-     - 56.7 ps (bit 60)
-     - 494.9 ps
-     - 124.5 ps
+     - 163.7 ps (bit 109)
+     - 48.1 ps (bit 83)
+     - 476.1 ps
+     - 127.5 ps
 
 The plain figures are the same check's, on the router's extraction without
 coupling. A chip tree that balances each slice to its own views brings the two
-``clk`` pins about 14 ps apart at SS, since the two grades' trees differ by
-that much (528.5 against 514.2 ps), and every slack above exceeds it. Each
-layout is extracted alone, so couplings across the boundary between two slices
-are not seen.
+``clk`` pins about 20 ps apart at SS, since the two trees differ by that much
+(513.3 against 493.4 ps). Each layout is extracted alone, so couplings across
+the boundary between two slices are not seen.
 
 Other ports
 ~~~~~~~~~~~
@@ -307,7 +308,7 @@ on every port bit. The ring's first stage shares its clock leaves with other
 registers and is not clocked ahead. The sign-off limit on the distance of any
 port register from the mean is 62.5 ps.
 
-.. list-table:: Clock at the registers in run release_1.0
+.. list-table:: Clock at the registers in run arbitration_waits
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -318,18 +319,18 @@ port register from the mean is 62.5 ps.
      - clock slew, worst at a register
    * - ``l3_slice``
      - SS
-     - 528.5 ps
-     - 31.1 ps
+     - 513.3 ps
+     - 45.7 ps
      -
    * - ``l3_slice``
      - TT
-     - 405.2 ps
-     - 21.6 ps
-     - 31.7 ps
+     - 390.7 ps
+     - 43.1 ps
+     - 32.2 ps
    * - ``l3_slice``
      - FF
-     - 334.3 ps
-     - 16.7 ps
+     - 320.9 ps
+     - 43.4 ps
      -
    * - ``l3_bank``
      - SS
@@ -350,7 +351,7 @@ port register from the mean is 62.5 ps.
 The slice's figures are those of the spine's registers, counted from the
 slice's ``clk`` pin, with the banks timed by their views. The bank's figures
 count from the bank's own ``clk`` pin. The spread of all register arrivals that
-the sign-off reports is 48.1 ps in the slice and 41.5 ps in the bank. Clock
+the sign-off reports is 91.9 ps in the slice and 41.5 ps in the bank. Clock
 slew is judged at TT only.
 
 Port budgets
@@ -648,7 +649,7 @@ and out, which leaves it 273 ps from pin to register after the setup
 uncertainty. The sign-off's limit on a port register's distance from the mean
 arrival is 5% of the period, 55.6 ps.
 
-.. list-table:: Clock at the registers of the grade in run release_1.2
+.. list-table:: Clock at the registers of the grade in run arbitration_waits
    :header-rows: 1
    :widths: 18 12 24 24 22
 
@@ -659,18 +660,18 @@ arrival is 5% of the period, 55.6 ps.
      - clock slew, worst at a register
    * - ``l3_slice``
      - SS
-     - 514.2 ps
-     - 44.5 ps
+     - 493.4 ps
+     - 35.8 ps
      -
    * - ``l3_slice``
      - TT
-     - 393.0 ps
-     - 34.7 ps
-     - 32.6 ps
+     - 376.5 ps
+     - 23.0 ps
+     - 29.1 ps
    * - ``l3_slice``
      - FF
-     - 323.7 ps
-     - 29.3 ps
+     - 310.0 ps
+     - 22.8 ps
      -
    * - ``l3_bank``
      - SS
@@ -688,13 +689,13 @@ arrival is 5% of the period, 55.6 ps.
      - 7.8 ps
      -
 
-The slice's mean arrival is about 14 ps earlier than in 1.0 at SS, so the chip
+The slice's mean arrival is about 20 ps earlier than in 1.0 at SS, so the chip
 tree balances the grade's slice to its own views. The four request gates of the
 spine, which clock the registers that drive each bank's ``lk_`` ports, take
 their clock through one buffer ahead of the gate, so those registers are
 clocked later than their neighbours. The grade's Liberty views include this.
 
-.. list-table:: Power and drop of the grade in run release_1.2
+.. list-table:: Power and drop of the grade in run arbitration_waits
    :header-rows: 1
    :widths: 40 30 30
 
@@ -703,20 +704,21 @@ clocked later than their neighbours. The grade's Liberty views include this.
      - ``l3_slice_900``
    * - power at TT on the workload
      - 89.0 mW
-     - 374.7 mW, each bank at 88.9 mW
+     - 374.8 mW, each bank at 88.9 mW
    * - accessed macro power
      - 5.63 mW (256x128), 3.38 mW (256x64 and 64x256)
      -
    * - static drop, VDD and VSS
      - 0.53% and 0.55% (limit 0.7%)
-     - 0.89% and 0.81% (limit 1.8%)
+     - 0.86% and 0.82% (limit 1.8%)
 
-Across an abutment the ring has 369.6 ps of setup slack at SS and 133.7 ps of
+Across an abutment the ring has 340.4 ps of setup slack at SS and 151.8 ps of
 hold slack at FF between two grade slices, timed by the project's ring check,
-and 62.4 ps and 84.2 ps with the router's coupling-aware delays. The grade's
-final slice meets setup and hold with those delays by +10.4 ps and +8.7 ps,
-with the banks read as views written under them. Flat timing of both levels
-reads +59.5 ps of setup at SS and +2.2 ps of hold at FF. Its hand-off files lie
+and 40.9 ps and 108.1 ps with the router's coupling-aware delays. With those
+delays and the banks read as views written under them, the grade's final slice
+misses setup by 29.2 ps on the request gates' enables and meets hold by
++8.9 ps, an open item (``coupling:l3_slice_900``). Flat timing of both levels
+reads +59.5 ps of setup at SS and +9.5 ps of hold at FF. Its hand-off files lie
 under ``grade_900`` with the names of the 1.0 files, the bank's budgets and the
 flat timing reports included.
 
@@ -724,12 +726,13 @@ flat timing reports included.
 ------------
 
 The 800 MHz part is the production function at 1.25 ns, ``l3_bank_800``
-inside ``l3_slice_800``. It is the late change of the promotion rule in every
-bank, cured for coupling by a second ECO on the routed databases of
-``l3_bank_eco`` and ``l3_slice_eco``. Its outlines, pins and port budgets are
-those of release 1.0, and the bank's LEF is unchanged, so the slice's four
-placements stand. The netlists, databases, GDS, timing views and parasitics
-of both levels differ from the ECO's.
+inside ``l3_slice_800``. Its bank is the late change of the promotion rule,
+cured for coupling by a second ECO on the routed database of ``l3_bank_eco``.
+Its slice is laid out anew with repairs under the router's coupling-aware
+delays. Its outlines, pins and port budgets are those of release 1.0, and the
+bank's LEF is unchanged, so the slice's four placements stand. The netlists,
+databases, GDS, timing views and parasitics of both levels differ from the
+ECO's.
 
 The hand-off holds the part under ``part_800/l3_bank`` and
 ``part_800/l3_slice``, with the same kinds of file as the ECO bank and the
@@ -753,7 +756,7 @@ slow and fast corners, in ``views_coupled`` beside the bank's plain views.
      - given in the README
    * - changed instances, counted from the signed-off level
      - given in the README
-     - given in the README
+     - none counted, since the slice is laid out anew
    * - abutted ring path, plain and with coupling
      -
      - given in the README

@@ -603,69 +603,66 @@ The sign-off timer applies no crosstalk. The project's coupling check stands
 beside it and times each final layout with the router's coupling-aware delays,
 which put a late edge off and bring an early edge sooner by the share of its
 net's capacitance that couples to neighbours switching at the same time. These
-delays are the router's own estimate and not a sign-off analysis. Release
-1.0's slice reads +80.4 ps of setup at SS in sign-off, and -253.9 ps under the
-model with the banks read as views written under the same model, with -13.9 ps
-of hold at FF. The setup failures lie on the write bus into the north banks,
-about 480 um of M5 and M3 beside its own bits through seven repeaters, and the
-hold failures on scan inputs of the write buffer. ``l3_slice_eco`` has the same
-top and reads the same. Both stand in the open list as items of release 1.0,
-whose layouts stay as signed off.
+delays are the router's own estimate and not a sign-off analysis. The 1.0 flow
+repairs without them, so ``l3_slice`` and ``l3_slice_eco`` meet sign-off and
+fail the coupling check, and both stand in the open list.
 
 The 800 MHz part is the production function, ``l3_bank_800`` inside
-``l3_slice_800``. A second scripted ECO makes it on the routed databases of
-``l3_bank_eco`` and ``l3_slice_eco``, so that the part meets the coupling check
-without a new layout. The ECO bank itself misses hold at FF by 4.3 ps under
-the model, so the part has a bank of its own.
+``l3_slice_800``. Its bank is a second scripted ECO on the routed database of
+``l3_bank_eco``, since the ECO bank itself misses hold at FF under the model.
+Its slice is laid out anew by the 1.0 stage scripts with the grade's settings:
+the repairs at global routing and on the routed layout run under the model,
+against the bank's views written under it.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - item
-     - release 1.0 ECO
+     - ECO
      - 800 MHz part
    * - configurations
      - ``l3_bank_eco``, ``l3_slice_eco``
      - ``l3_bank_800``, ``l3_slice_800``
    * - database
-     - the late change on the signed-off layouts
-     - a second ECO on the routed databases of ``l3_bank_eco`` and
-       ``l3_slice_eco``
+     - the late change on the signed-off bank, and the slice's layout on the
+       ECO bank
+     - a second ECO on the routed database of ``l3_bank_eco``, and a slice
+       laid out anew
    * - limits
      - the locked limits of release 1.0, at 1.25 ns
      - the same
    * - coupling check, setup at SS and hold at FF
-     - bank +77.4 ps and -4.3 ps, slice -253.9 ps and -13.9 ps, open
+     - fails on both levels, open
      - at least 0 ps on both levels, across the bank boundary and across the
        abutted ring
-   * - changed instances, counted from the signed-off ``l3_bank`` and
-       ``l3_slice``
-     - 109 in the bank
-     - at most 351 in the bank with the late change's 109, and at most 1,490
-       in the slice (3% of its 49,686 placed cells)
-   * - cells that no change touches
+   * - changed instances, counted from the signed-off ``l3_bank``
+     - 109
+     - at most 351, with the late change's 109
+   * - cells of the bank that no change touches
      - keep their places
      - keep their places
 
 Cures
 ~~~~~
 
-Each failing net is cured at its cause, and the cures are tried in this order.
+Each failing net of the bank is cured at its cause, and the cures are tried in
+this order.
 
 #. Routing alone. The victim, or the bits beside it, are routed again apart at
-   double spacing, or moved to another layer, where the tracks of the cut
-   allow. M5 and M7 run near 80% across the spine.
+   double spacing, or moved to another layer, where the tracks allow.
 #. The victim's driver, resized in place.
 #. A repeater on the victim.
 #. Last, the router's own cure, on the named nets only.
 
-The blanket cure that release 1.0 turned off stays off. The ECO moves no cell
-that it does not change, and the part's netlists are proven equal to the
-production RTL. Flat timing at FF must meet hold, and each endpoint that a cure
-touches is compared with its slack in ``l3_slice_eco``. The ECO slice already
-has only +0.7 ps of hold at FF from ``req_valid`` into ``u_req_in.head_valid``,
-a path that no cure touches, so the part is not held to release 1.0's figure.
+The blanket cure that release 1.0 turned off stays off. The bank's ECO moves no
+cell that it does not change, and the part's netlists are proven equal to the
+production RTL. Flat timing at FF must meet hold.
+
+Up to release 1.2 the part's slice was cured the same way, by an ECO on
+``l3_slice_eco`` within 3% of its placed cells. On the slice laid out again for
+the repaired arbitration that ECO could not close (run record
+``arbitration_waits``), so the slice is laid out anew instead.
 
 Both halves of a boundary path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -711,13 +708,12 @@ victim less delay than this refined bound.
 Targets
 ~~~~~~~
 
-``make signoff`` stays release 1.0, and ``make signoff-900`` release 1.1, or
-its successor now that the grade's bank has changed. ``make signoff-800`` signs
-off the 800 MHz part, with its own rows in the open list and its own column in
-the README, so that an open item of the part leaves release 1.0 and the grade
-as signed off. For the part's slacks under the model, its changed-instance
-counts and each touched endpoint's slack before and after the cures, see the
-run record ``part_800``.
+``make signoff`` signs off ``l3_bank``, ``l3_bank_eco``, ``l3_slice`` and
+``l3_slice_eco``, ``make signoff-900`` the grade, and ``make signoff-800`` the
+800 MHz part, with its own rows in the open list and its own column in the
+README, so that an open item of the part leaves the others as signed off. For
+the bank's cures see the run record ``part_800``, and for the part's slice the
+run record ``arbitration_waits``.
 
 Derived sizes and margins
 -------------------------
@@ -952,9 +948,10 @@ models.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off's mutation draw leaves five survivors over both levels. Each was
-planted by hand and traced, and none changes a value at the ports that its
-bench drives, so no test of those ports can catch it.
+The sign-off's mutation draw leaves six survivors over both levels. Five were
+planted by hand and traced, and none of them changes a value at the ports that
+its bench drives, so no test of those ports can catch it. The sixth was
+planted in the wait bench and not traced further.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -984,6 +981,14 @@ bench drives, so no test of those ports can catch it.
      - An entry installs only after its evict is done, and only a new result,
        which also ends the install, sets the evict again, so the removed term
        is always zero when it is read.
+   * - slice
+     - demand queue 4 taking bank 0 as free in the cycle after a grant to it
+     - With the wait bench's reads moved to bank 0, the mutant changed only
+       the order in which core 4's reads were answered, and every response
+       kept its value. The Slice interface leaves the order of one queue's
+       lookups to different lines open (section Order and conflicts), and the
+       slice testbench is held fixed by the sign-off's lock check, so no run of
+       it was added.
    * - slice
      - in bank SE, lookups accepted before ``init_done``
      - The spine takes no request and no fill until all four banks have
