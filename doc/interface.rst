@@ -512,27 +512,38 @@ earliest if it has several, and otherwise its oldest eligible queue entry. A
 requester's retried lookups are thus granted again in the order of their first
 grants, among those eligible in the cycle.
 
-Every requester has a credit counter. The round robin runs in rounds. Among
-eligible requesters with credit, those not yet granted in the current round go
-first, and among them a rotating pointer picks the first after the last winner.
-If all of them have been granted in the round, the pointer picks among all of
-them. The winner loses one credit. A requester that loses while eligible,
-before it has been granted in the round, keeps its turn until it is granted,
-also through cycles in which it is not eligible. The round ends, and no
-requester counts as granted in it any more, once every eligible requester has
-been granted in it and no requester keeps a turn.
+Every requester has a credit counter, and a rotating pointer follows the last
+lookup winner. A requester that loses a lookup grant while it is eligible with
+credit waits from that grant until it is granted, also through cycles in which
+it is not eligible. Among the eligible requesters with credit, the waiting ones
+go first, the one that began to wait at the earliest grant first. Requesters
+that began to wait at the same grant keep the order in which the pointer would
+have picked them at that grant. When no eligible requester with credit waits,
+the pointer picks the first eligible requester with credit after the last
+winner. The winner loses one credit.
 
 When no eligible requester has credit, every counter reloads from its effective
 weight, and in the same cycle the pointer picks among the eligible requesters
-whose new credit is not zero, or among all eligible requesters if none has,
-whether or not they were granted in the round. At reset every counter is zero,
-no requester counts as granted, and the pointer starts at requester 0.
+whose new credit is not zero, or among all eligible requesters if none has. The
+eligible requesters with new credit that lose this grant begin to wait. At
+reset every counter is zero, no requester waits, and the pointer starts at
+requester 0.
 
-A requester that waits while eligible with credit is therefore granted before
-any other requester is granted three times in those cycles, and before any is
-granted twice once it keeps a turn. Without credit it first waits for the
-credits that the other eligible requesters hold, since the counters reload only
-when none of them has credit left. Grants in cycles in which the waiting
+Take a requester at an effective weight above 0, and count only the lookup
+grants of cycles in which it is eligible. From the first such grant at which
+it has credit, counting a credit that reloads at that grant, each other
+requester is granted at most once before it. The
+winner of that grant does not wait after it, a requester that begins to wait
+later waits behind it, and each requester ahead of it leaves the order when it
+is granted. Its credit stays until it is granted, since the counters reload
+only when no eligible requester has credit. Before that grant it waits at most
+for the credits that the other requesters hold, each at most its effective
+weight. Each other requester is therefore granted at most its effective weight
+plus one times before a waiting requester. A requester whose counter reloaded
+at effective weight 0 has no credit, so it never begins to wait and never wins
+a grant over a requester with credit or with a new credit. It delays no other
+requester, and it is granted only in a cycle in which no eligible requester has
+credit. Grants in cycles in which the waiting
 requester is not eligible, for example for want of response beats, do not
 count.
 

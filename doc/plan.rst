@@ -910,9 +910,9 @@ run that passes.
 
 The wait bench (``l3_slice_waits_tb``) is a second bench of the slice, written
 from section Arbitration of the Slice interface, and the sign-off runs it
-beside the slice testbench. Its two runs hold a waiting read to a bound on the
-younger reads that pass it. ``make check-waits`` runs both at ``QUEUE_DEPTH`` 1,
-2 and 3.
+beside the slice testbench. Its runs hold a waiting read to a bound on the
+younger reads that pass it. ``make check-waits`` runs them at ``QUEUE_DEPTH``
+1, 2 and 3.
 
 .. list-table:: Wait bench runs
    :header-rows: 1
@@ -924,8 +924,13 @@ younger reads that pass it. ``make check-waits`` runs both at ``QUEUE_DEPTH`` 1,
      - With every weight at its reset value, cores 0 to 6 send ``RD``, ``WR``
        and ``PF`` hits to four lines of one set for 20,000 edges while
        ``rsp_ready`` is high for 1 to 5 edges and low for 50 to 900. A waiting
-       ``RD`` may be passed by at most 24 younger reads of other cores, one
-       round of the six other cores' demand credits at weight 4.
+       ``RD`` may be passed by at most 54 younger reads of other cores, the
+       wait of section Arbitration for six other cores' demand requesters at
+       weight 4 doubled by contention, 8 each and one more.
+   * - ``zero_weight_read``
+     - As ``starved_read`` for 40,000 edges, with core 7 sending as well and
+       its demand weight written to 0 first. Each ``RD`` of cores 0 to 6 is
+       held to the same 54 reads. Reads of core 7 may wait and are not judged.
    * - ``retried_read``
      - Core 2 sends ``RD`` misses to new lines with every ready high and each
        ``FETCH`` answered 40 edges later, so that reads are retried for want

@@ -108,12 +108,16 @@ module l3_arbiter
   logic [REQUESTERS-1:0] pick_any;
   logic [REQUESTERS-1:0] winner;
   logic [REQUESTERS-1:0] last_winner;
-  logic [REQUESTERS-1:0] served;
-  logic [REQUESTERS-1:0] owed;
-  logic [REQUESTERS-1:0] unserved;
-  logic round_over;
   logic [REQUESTERS-1:0] requester_alloc;
   logic use_credit;
+
+  // waiting requesters, in the order in which they began to wait
+  logic [REQUESTERS-1:0] waiting;
+  logic [REQUESTERS-1:0] contender;
+  logic [REQUESTERS-1:0] starts;
+  logic [REQUESTERS-1:0][REQUESTERS-1:0] ahead;
+  logic [REQUESTERS-1:0] front;
+  logic [REQUESTERS-1:0] eldest;
 
   // retried lookups in the in-flight table, offered for their requesters
   logic [INFLIGHT_ENTRIES-1:0][REQUESTERS-1:0] table_owner;
@@ -189,15 +193,6 @@ module l3_arbiter
     return (|late) ? first_set(late) : first_set(request);
   endfunction
 
-  // requesters not yet served in the round first, then the rest
-  function automatic logic [REQUESTERS-1:0] round_pick(input logic [REQUESTERS-1:0] request,
-                                                      input logic [REQUESTERS-1:0] waiting,
-                                                      input logic [REQUESTERS-1:0] after);
-    logic [REQUESTERS-1:0] first;
-    first = request & waiting;
-    return (|first) ? rotate_pick(first, after) : rotate_pick(request, after);
-  endfunction
-
   function automatic logic [2:0] install_next(input logic [2:0] pointer);
     return (pointer == 3'(INSTALL_DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
   endfunction
@@ -263,21 +258,51 @@ module l3_arbiter
     end
   end
 
-  // rounds
-  // A requester that loses before it is served in the round is owed a turn,
-  // and the round cannot end until it is served. It thus keeps its turn
-  // through the cycles in which it is not eligible, wherever grants to others
-  // moved the pointer in them. The reload pick ignores rounds, so that a
-  // heavier weight still buys nothing at queue depth 1.
-  assign round_over = !(|owed) && !(|(lookup_request & ~served));
-  assign unserved = round_over ? '1 : ~served;
+  // waiting order
+  // A requester that loses while eligible with credit waits until it is
+  // granted. One flop for each pair of requesters says which of the two began
+  // to wait first, and requesters that begin at the same grant are ordered as
+  // the pointer would pick them at that grant. Grants in cycles in which a
+  // waiting requester is not eligible move only the pointer, which never
+  // orders waiting requesters, so they cannot put it further back.
+  assign contender = use_credit ? with_credit : with_weight;
+  assign starts = contender & ~winner & ~waiting;
+
+  for (genvar first = 0; first < REQUESTERS; first++) begin : order
+    assign ahead[first][first] = 1'b0;
+    for (genvar second = first + 1; second < REQUESTERS; second++) begin : pair
+      logic first_ahead;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          first_ahead <= 1'b1;
+        end
+        else if (lookup_grant && starts[first] && starts[second]) begin
+          first_ahead <= after_last[first] || !after_last[second];
+        end
+        else if (lookup_grant && (starts[first] || starts[second])) begin
+          first_ahead <= starts[second];
+        end
+      end
+
+      assign ahead[second][first] = first_ahead;
+      assign ahead[first][second] = !first_ahead;
+    end
+  end
 
   // picks with credit, with weight and among all, in parallel
-  // The pick with credit takes the served flops as they stand. At the end of
-  // a round every eligible requester is served, so it falls back to the
-  // pointer as a new round would, and the late round_over stays off the path.
+  // Eligible waiting requesters with credit go first, the one that began to
+  // wait earliest, and the pointer picks among the others.
   assign use_credit = |with_credit;
-  assign pick_credit = round_pick(with_credit, ~served, after_last);
+  assign front = with_credit & waiting;
+
+  always_comb begin
+    for (int r = 0; r < REQUESTERS; r++) begin
+      eldest[r] = front[r] & ~|(front & ahead[r]);
+    end
+  end
+
+  assign pick_credit = (|front) ? eldest : rotate_pick(with_credit, after_last);
   assign pick_weight = rotate_pick(with_weight, after_last);
   assign pick_any = rotate_pick(lookup_request, after_last);
 
@@ -320,13 +345,11 @@ module l3_arbiter
       credit <= '0;
       credit_left <= '0;
       last_winner <= '0;
-      served <= '0;
-      owed <= '0;
+      waiting <= '0;
     end
     else if (lookup_grant) begin
       last_winner <= winner;
-      served <= (round_over ? '0 : served) | winner;
-      owed <= (owed | (lookup_request & unserved)) & ~winner;
+      waiting <= (waiting | contender) & ~winner;
       for (int r = 0; r < REQUESTERS; r++) begin
         if (use_credit) begin
           if (winner[r]) begin

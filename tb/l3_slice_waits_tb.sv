@@ -25,6 +25,7 @@ module l3_slice_waits_tb;
   localparam logic [1:0] RD = 2'd0;
   localparam logic [1:0] PF = 2'd1;
   localparam logic [1:0] WR = 2'd2;
+  localparam logic [1:0] CFG = 2'd3;
   localparam int OPCODE_LSB = 62;
   localparam int CORE_LSB = 59;
   localparam int TAG_LSB = 55;
@@ -47,10 +48,19 @@ module l3_slice_waits_tb;
   localparam int STARVED_EDGES = 20000;
   localparam int STARVED_FETCH_LATENCY = 5;
   localparam int RESET_DEMAND_WEIGHT = 4;
+  localparam int CONTENDED_DEMAND_WEIGHT = 2 * RESET_DEMAND_WEIGHT;
 
-  // A waiting read may be passed by one round of the other six cores' demand credits at the
-  // reset weight (the Slice interface, section Arbitration).
-  localparam int OTHER_CORES_BOUND = (STARVED_CORES - 1) * RESET_DEMAND_WEIGHT;
+  // Each other requester passes a waiting one at most its effective weight plus one times (the
+  // Slice interface, section Arbitration). Here that is each of six other cores' demand
+  // requesters at the reset weight, which contention may double. The count also takes reads
+  // granted while the waiting read was not eligible, or behind an older request of its core,
+  // which the rule leaves out, so it is the stricter reading.
+  localparam int OTHER_CORES_BOUND = (STARVED_CORES - 1) * (CONTENDED_DEMAND_WEIGHT + 1);
+
+  // zero_weight_read
+  localparam int ZERO_CORES = 8;
+  localparam int ZERO_EDGES = 40000;
+  localparam int ZERO_WEIGHT_CORE = 7;
 
   // retried_read
   localparam int RETRIED_CORE = 2;
@@ -118,7 +128,7 @@ module l3_slice_waits_tb;
   );
 
   // run control
-  typedef enum {IDLE, STARVED, RETRIED} traffic_t;
+  typedef enum {IDLE, STARVED, ZERO_WEIGHT, RETRIED} traffic_t;
   string run_name = "";
   longint seed = 1;
   longint edge_count = 0;
@@ -291,13 +301,26 @@ module l3_slice_waits_tb;
   logic [43:0] starved_lines [STARVED_LINES];
   int retried_next_line = 0;
 
-  function automatic void offer_starved();
+  function automatic void offer_config(input logic [7:0] index, input logic [31:0] value);
+    flit_t flit;
+    flit.data = '0;
+    flit.data[OPCODE_LSB +: 2] = CFG;
+    flit.data[39:32] = index;
+    flit.data[31:0] = value;
+    flit.header = 1'b1;
+    flit.opcode = CFG;
+    flit.slot = -1;
+    flits.push_back(flit);
+    offered[CFG]++;
+  endfunction
+
+  function automatic void offer_starved(input int cores);
     int core;
     logic [43:0] line;
     if (flits.size() >= 2) begin
       return;
     end
-    core = random_below(STARVED_CORES);
+    core = random_below(cores);
     line = starved_lines[random_below(STARVED_LINES)];
     if (chance(8)) begin
       offer(PF, core, line);
@@ -444,6 +467,9 @@ module l3_slice_waits_tb;
     core = slot / TAGS;
     tag = slot % TAGS;
     waited = edge_count - slot_accept[slot];
+    if (bound == ZERO_WEIGHT && core == ZERO_WEIGHT_CORE) begin
+      return;
+    end
     if (slot_passed_other[slot] > worst_other) begin
       worst_other = slot_passed_other[slot];
       worst_other_slot = slot;
@@ -457,7 +483,8 @@ module l3_slice_waits_tb;
       worst_wait_slot = slot;
       worst_wait_accept = slot_accept[slot];
     end
-    if (bound == STARVED && slot_passed_other[slot] > OTHER_CORES_BOUND) begin
+    if ((bound == STARVED && slot_passed_other[slot] > OTHER_CORES_BOUND)
+        || (bound == ZERO_WEIGHT && slot_passed_other[slot] > OTHER_CORES_BOUND)) begin
       fail($sformatf("read of core %0d tag %0d waited %0d edges while %0d younger reads of other cores were answered%s",
                      core, tag, waited, slot_passed_other[slot], outcome));
     end
@@ -591,7 +618,8 @@ module l3_slice_waits_tb;
         check_holds();
         ready_seen = ready_seen || (req_ready === 1'b1 && fill_ready === 1'b1);
         case (traffic)
-          STARVED: offer_starved();
+          STARVED: offer_starved(STARVED_CORES);
+          ZERO_WEIGHT: offer_starved(ZERO_CORES);
           RETRIED: offer_retried();
           default: ;
         endcase
@@ -709,6 +737,36 @@ module l3_slice_waits_tb;
     end
   endtask
 
+  // Core 7 at demand weight 0 sends as the others do. Its reads may wait, and it is never
+  // granted over a read of another core, so the bound of the other cores stands.
+  task automatic run_zero_weight();
+    for (int i = 0; i < STARVED_LINES; i++) begin
+      starved_lines[i] = line_address(1, 9, 27'h100 + i);
+    end
+    offer_config(8'(ZERO_WEIGHT_CORE), 0);
+
+    // fill the four lines, so that every later lookup hits
+    fetch_latency = STARVED_FETCH_LATENCY;
+    for (int i = 0; i < STARVED_LINES; i++) begin
+      offer(RD, i, starved_lines[i]);
+    end
+    drain("zero_weight_read setup");
+    if (fetches != STARVED_LINES) begin
+      fail($sformatf("the setup reads of four lines sent %0d FETCH", fetches));
+    end
+    clear_figures();
+
+    rsp_bursts = 1'b1;
+    bound = ZERO_WEIGHT;
+    traffic = ZERO_WEIGHT;
+    wait_edges(ZERO_EDGES);
+    traffic = IDLE;
+    drain("zero_weight_read");
+    if (fetches != STARVED_LINES || writebacks != 0) begin
+      fail($sformatf("hits only were expected, but the slice sent %0d FETCH and %0d WRITEBACK", fetches, writebacks));
+    end
+  endtask
+
   task automatic run_retried();
     fetch_latency = RETRIED_FETCH_LATENCY;
     check_data = 1'b1;
@@ -770,6 +828,7 @@ module l3_slice_waits_tb;
     end else begin
       case (run_name)
         "starved_read": run_starved();
+        "zero_weight_read": run_zero_weight();
         "retried_read": run_retried();
         default: fail($sformatf("unknown run '%s'", run_name));
       endcase

@@ -1,6 +1,6 @@
 # wait bounds of the lookup arbitration, at each queue depth
 WAITS_DEPTHS ?= 1 2 3
-WAITS_RUNS ?= starved_read retried_read
+WAITS_RUNS ?= starved_read zero_weight_read retried_read
 WAITS_BUILD ?= $(BUILD)/waits
 WAITS_RUN_SECONDS ?= 120
 WAITS_THREADS ?= 4
@@ -53,17 +53,17 @@ check-waits:
 
 # bad-input cases
 # Each spoils a copy of one arbitration source with its file from tests/cases, the first by
-# taking away the rounds and the second by offering each requester's lowest retried entry, and
-# runs the bench at depth 2 on it.
-CASES += waits-rounds waits-retries
+# taking away the waiting order and the second by offering each requester's lowest retried
+# entry, and runs the bench at depth 2 on it.
+CASES += waits-order waits-retries
 
 waits_case_target = check-waits WAITS_DEPTHS=2 WAITS_BUILD=$(CASES_BUILD)/$(1)/bench \
   'WAITS_SOURCES=$(patsubst $(2),$(CASES_BUILD)/$(1)/$(notdir $(2)),$(WAITS_SOURCES))'
 
-.PHONY: check-case-waits-rounds check-case-waits-retries
-check-case-waits-rounds:
-	@$(call case_input,waits-rounds,$(call edited_copy,tests/cases/waits_rounds_ignored.sed,rtl/l3_arbiter.sv,$(CASES_BUILD)/waits-rounds/l3_arbiter.sv))
-	@$(call case_check,waits-rounds,$(call waits_case_target,waits-rounds,rtl/l3_arbiter.sv),read of core [0-9]+ tag [0-9]+ waited [0-9]+ edges while [0-9]+ younger reads of other cores were answered)
+.PHONY: check-case-waits-order check-case-waits-retries
+check-case-waits-order:
+	@$(call case_input,waits-order,$(call edited_copy,tests/cases/waits_order_ignored.sed,rtl/l3_arbiter.sv,$(CASES_BUILD)/waits-order/l3_arbiter.sv))
+	@$(call case_check,waits-order,$(call waits_case_target,waits-order,rtl/l3_arbiter.sv),read of core [0-9]+ tag [0-9]+ waited [0-9]+ edges while [0-9]+ younger reads of other cores were answered)
 
 check-case-waits-retries:
 	@$(call case_input,waits-retries,$(call edited_copy,tests/cases/waits_retries_lowest_entry.sed,rtl/l3_inflight.sv,$(CASES_BUILD)/waits-retries/l3_inflight.sv))

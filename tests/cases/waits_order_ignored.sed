@@ -1,0 +1,1 @@
+s/^  assign front = with_credit \& waiting;$/  assign front = '0;/

@@ -1,1 +1,0 @@
-s/^    first = request & waiting;$/    first = '0;/
