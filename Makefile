@@ -55,7 +55,7 @@ ci: ci-bank equiv-bank
 # waves, each run with its own log under build/signoff_logs: the two banks first, since each
 # slice's levels and power checks read its bank's run, then the two slices. The project's checks
 # follow, since flat timing reads the parasitics that the sign-off runs extract.
-signoff_builds := gds-bank views-bank picture-final-bank bank-eco gds-slice views-slice picture-final-slice slice-eco
+signoff_builds := gds-bank views-bank views-coupled-bank picture-final-bank bank-eco gds-slice views-slice picture-final-slice slice-eco
 signoff_banks := signoff-bank signoff-bank-eco
 signoff_slices := signoff-slice signoff-slice-eco
 signoff_runs := $(signoff_banks) $(signoff_slices)

@@ -42,7 +42,7 @@ part-800-handoff-inputs:
 # mean arrival, as in the bank's sign-off.
 budget_commands = ^(current_design|create_clock|set_clock_uncertainty|set_propagated_clock|set_input_delay|set_output_delay)( |$$)
 
-handoff: gds-bank views-bank $(BANK_BUILD)/views_handoff.stamp gds-slice views-slice eco-handoff-inputs grade-handoff-inputs \
+handoff: gds-bank views-bank views-coupled-bank $(BANK_BUILD)/views_handoff.stamp gds-slice views-slice eco-handoff-inputs grade-handoff-inputs \
   part-800-handoff-inputs
 	$(if $(strip $(HANDOFF)),,$(error HANDOFF is empty))
 	@missing=0; \

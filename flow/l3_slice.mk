@@ -34,10 +34,12 @@ export BANK_CHANNEL ?= 8.64
 
 export SPINE_SCAN_CHAINS ?= 26
 
-# The 900 MHz grade repairs under the router's coupling-aware delays, clocks the request gates
-# later and repairs its input registers' hold on the routed layout with a margin. All are off in
-# 1.0, which repairs hold alone on the routed layout, without coupling.
-export SLICE_COUPLING_REPAIR ?= 0
+# Every slice repairs under the router's coupling-aware delays, at global routing and on the
+# routed layout, against the bank's views written under them. The 900 MHz grade and the 800 MHz
+# part also clock the request gates later and repair their input registers' hold on the routed
+# layout with a margin. The routed hold repair without coupling is left for a layout built with
+# SLICE_COUPLING_REPAIR=0.
+export SLICE_COUPLING_REPAIR ?= 1
 export SLICE_REQUEST_GATE_DELAY ?= 0
 export SLICE_INPUT_HOLD_MARGIN ?= 0
 export SLICE_ROUTED_HOLD_MARGIN ?= 8
@@ -123,5 +125,5 @@ $(BANK_BUILD)/views_handoff.stamp: $(BANK_BUILD)/6_final.stamp FORCE
 	$(call run_stage,views-handoff-bank,$@,$(BANK_BUILD)/6_final.odb $(SLICE_FLOW)/bank_handoff.tcl $(BANK_FLOW)/libraries.tcl $(BANK_SDC_FILES),$(THREADS),$(BANK_BUILD)/views/l3_bank.spef $(BANK_BUILD)/views/l3_bank.sdc,$(call layout,$(SLICE_FLOW)/bank_handoff.tcl,$(BANK_BUILD)/views_handoff.log) || { tail -30 $(BANK_BUILD)/views_handoff.log; false; })
 
 # sign-off of the slice, rebuilt to GDS
-signoff-slice: gds-bank views-bank gds-slice picture-final-slice
+signoff-slice: gds-bank views-bank views-coupled-bank gds-slice picture-final-slice
 	signoff run signoff/l3_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
