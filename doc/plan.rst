@@ -322,7 +322,11 @@ coupling on the spine's long buses is not analysed.
 Clock gates sit behind ``l3_clock_gate`` on the kit's gate, with ``scan_en`` as
 test enable. ``u_repl`` has one gate a set. The spine gates its queue entries,
 FIFO entries and write-buffer lines by the same rule, one gate for each register
-group that loads under one enable. The ring stages are not gated.
+group that loads under one enable. The ring stages are not gated, and neither
+are the four banks' request registers, which load through an enable on the
+free-running clock. Their enable settles from the arbiter's winner late in the
+cycle, and a gate, which drives its registers through a subtree of the clock,
+checked it against a clock some 150 ps ahead of the registers.
 
 Power
 -----
@@ -451,8 +455,8 @@ In the grant cycle the spine also frees the table entry named by the result
 register, picks a free entry and checks each requester's share. At global
 route the longest of these paths runs from the result register through the
 release of the entry and the share check, the eligibility of the queues, the
-weighted round robin and the bank select to the clock gate of a bank request
-register, with 69.0 ps of slack at the slow corner. The worst path of the
+weighted round robin and the bank select to the enable of a bank request
+register. The worst path of the
 slice, with 63.5 ps, starts at the same register and runs through the
 fill-queue match of the result to the miss port's order FIFO.
 
@@ -548,10 +552,10 @@ levers were ranked from that spread.
 #. Vt and drive. Swapping 1,009 cells on the failing paths to SLVT of the same
    footprint leaves 9 of the 550 failing, so the flow's own repair at the new
    period is the first lever, on a new layout of each level.
-#. The clock of the request gates. Each of the four ``request`` gates sits high
-   in the tree and leads its registers by about 160 ps, so the arbiter's grant
-   reaches its enable late. The request registers drive the banks with over
-   100 ps to spare, so the gates' clock may come later.
+#. The clock of the bank request registers. Each of the four ``request`` gates
+   sat high in the tree and led its registers by about 160 ps, so the
+   arbiter's grant reached its enable late. The registers now load through an
+   enable on the free-running clock (section Clocking).
 #. Placement of units at their ports, worth about 6 ps on the failing paths.
 #. The bank's budget split. No failing path depends on it, and the bank keeps
    800 ps in and out. The spine uses up to 770.5 ps of an input budget, so

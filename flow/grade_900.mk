@@ -8,7 +8,7 @@ grade_settings = BUILD=$(GRADE_BUILD) SIGNOFF_BUILD=$(SIGNOFF_BUILD) 'BANK_RTL=$
   SLICE_SDC=constraints/l3_slice_900.func.sdc SLICE_VIEWS_SDC=constraints/l3_slice_900.views.sdc \
   BANK_SIGNOFF=l3_bank_900 SLICE_SIGNOFF=l3_slice_900 SLICE_CONFIG=signoff/l3_slice_900.toml \
   BANK_LIMITS=signoff/l3_bank_900.limits.toml SLICE_LIMITS=signoff/l3_slice_900.limits.toml \
-  BANK_COUPLING_REPAIR=1 SLICE_COUPLING_REPAIR=1 SLICE_REQUEST_GATE_DELAY=1 SLICE_INPUT_HOLD_MARGIN=15 \
+  BANK_COUPLING_REPAIR=1 SLICE_COUPLING_REPAIR=1 SLICE_INPUT_HOLD_MARGIN=15 \
   $(foreach name,$(grade_exported),$(name)=$(subst $(BUILD)/,$(GRADE_BUILD)/,$($(name))))
 
 # The 1.0 makefiles export these paths with ?=, so the inner make would take the outer values

@@ -70,7 +70,7 @@ slice_800_bank = BANK_LEF=$(BANK_800_LEF) BANK_LIB_SLOW=$(word 1,$(BANK_800_LIBS
 part_800_slice_settings = BUILD=$(PART_800_BUILD) SIGNOFF_BUILD=$(SIGNOFF_BUILD) $(slice_800_bank) \
   BANK_GDS=$(BANK_800_BUILD)/6_final.gds BANK_COUPLED_VIEWS=$(BANK_800_BUILD)/views_coupled \
   SLICE_NETLIST=$(SLICE_800_BUILD)/1_synth.v SLICE_SIGNOFF=l3_slice_800 SLICE_CONFIG=signoff/l3_slice_800.toml \
-  SLICE_COUPLING_REPAIR=1 SLICE_REQUEST_GATE_DELAY=1 SLICE_INPUT_HOLD_MARGIN=15
+  SLICE_COUPLING_REPAIR=1 SLICE_INPUT_HOLD_MARGIN=15
 slice-800: bank-800
 	@$(MAKE) --no-print-directory $(part_800_slice_settings) gds-slice views-slice picture-final-slice
 

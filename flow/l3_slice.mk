@@ -36,16 +36,13 @@ export SPINE_SCAN_CHAINS ?= 26
 
 # Every slice repairs under the router's coupling-aware delays, at global routing and on the
 # routed layout, against the bank's views written under them. The 900 MHz grade and the 800 MHz
-# part also clock the request gates later and repair their input registers' hold on the routed
-# layout with a margin. The routed hold repair without coupling is left for a layout built with
-# SLICE_COUPLING_REPAIR=0.
+# part also repair their input registers' hold on the routed layout with a margin. The routed hold
+# repair without coupling is left for a layout built with SLICE_COUPLING_REPAIR=0.
 export SLICE_COUPLING_REPAIR ?= 1
-export SLICE_REQUEST_GATE_DELAY ?= 0
 export SLICE_INPUT_HOLD_MARGIN ?= 0
 export SLICE_ROUTED_HOLD_MARGIN ?= 8
 slice_settings = $(strip $(SPINE_WIDTH) $(BANK_CHANNEL) $(SPINE_SCAN_CHAINS) $(THREADS) \
   $(if $(filter-out 0,$(SLICE_COUPLING_REPAIR)),coupling-repair,routed-hold-margin-$(SLICE_ROUTED_HOLD_MARGIN)) \
-  $(if $(filter-out 0,$(SLICE_REQUEST_GATE_DELAY)),request-gate-delay-$(SLICE_REQUEST_GATE_DELAY)) \
   $(if $(filter-out 0,$(SLICE_INPUT_HOLD_MARGIN)),input-hold-margin-$(SLICE_INPUT_HOLD_MARGIN)))
 
 .PHONY: synth-slice floorplan-slice power-slice pins-slice place-slice picture-slice clock-tree-slice \

@@ -703,46 +703,27 @@ module l3_slice
     end
   end
 
+  // The bank request registers load on the free-running clock. Behind a clock
+  // gate their enable, which waits for the arbiter's winner, was checked
+  // against a gate clock that led the registers by some 150 ps.
+  localparam int REQUEST_BITS = 2 + 2 + QUEUE_ID_WIDTH + SET_WIDTH + TAG_WIDTH + WAY_WIDTH + 3;
+
+  logic [REQUEST_BITS-1:0] request_next;
+
+  assign request_next = {grant_op, grant_kind, grant_queue, grant_set, grant_tag, grant_way, grant_install_state,
+                         grant_lk_alloc & (grant_op == BANK_LOOKUP), grant_rsvd};
+
   for (genvar b = 0; b < BANKS; b++) begin : request
-    logic request_clock;
-    logic [1:0] op;
-    logic [1:0] kind;
-    logic [QUEUE_ID_WIDTH-1:0] queue_id;
-    logic [SET_WIDTH-1:0] set;
-    logic [TAG_WIDTH-1:0] tag;
-    logic [WAY_WIDTH-1:0] way;
-    logic install_state;
-    logic alloc;
-    logic rsvd;
+    logic [REQUEST_BITS-1:0] held;
 
-    l3_clock_gate gate (
-      .clk(clk),
-      .enable(grant_valid && grant_bank == BANK_WIDTH'(b)),
-      .test_enable(scan_en),
-      .gated_clk(request_clock)
-    );
-
-    always_ff @(posedge request_clock) begin
-      op <= grant_op;
-      kind <= grant_kind;
-      queue_id <= grant_queue;
-      set <= grant_set;
-      tag <= grant_tag;
-      way <= grant_way;
-      install_state <= grant_install_state;
-      alloc <= grant_lk_alloc & (grant_op == BANK_LOOKUP);
-      rsvd <= grant_rsvd;
+    always_ff @(posedge clk) begin
+      if (grant_valid && grant_bank == BANK_WIDTH'(b)) begin
+        held <= request_next;
+      end
     end
 
-    assign lk_op[b] = op;
-    assign lk_kind[b] = kind;
-    assign lk_queue[b] = queue_id;
-    assign lk_set[b] = set;
-    assign lk_tag[b] = tag;
-    assign lk_way[b] = way;
-    assign lk_install_state[b] = install_state;
-    assign lk_alloc[b] = alloc;
-    assign lk_rsvd[b] = rsvd;
+    assign {lk_op[b], lk_kind[b], lk_queue[b], lk_set[b], lk_tag[b], lk_way[b], lk_install_state[b], lk_alloc[b],
+            lk_rsvd[b]} = held;
   end
 
   always_ff @(posedge clk) begin

@@ -9,22 +9,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 source $platform/setRC.tcl
 
-# late request gates
-# In the 900 MHz grade the arbiter's grant reaches the enables of the four request gates late,
-# since each gate sits high in the tree and leads its own registers by some 160 ps. Buffers
-# ahead of each gate's clock pin give the enable that much more time, and the request
-# registers behind the gate, which drive the banks with over 100 ps to spare, take their clock
-# that much later.
-set gate_delay $::env(SLICE_REQUEST_GATE_DELAY)
-if {$gate_delay > 0} {
-  foreach pin [get_pins request*.gate.gate/CLK] {
-    for {set buffer 0} {$buffer < $gate_delay} {incr buffer} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name request_gate_delay
-    }
-  }
-  detailed_placement
-}
-
 # routing layers
 # The slice routes signals on M2 to M7, over the banks on M7 alone, and M8
 # and M9 carry only power. M1 is left to the cells' pins and the rails, and
@@ -68,14 +52,20 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 # ring input margin
 # The ring's first stage shares its clock leaves with other registers, so it is
 # not clocked ahead of the mean as the other input registers are, and its
-# extracted hold at the fast corner read up to 15 ps below this estimate. Its
-# clock pins take 20 ps more hold uncertainty for this repair only. The 10 ps
-# margin also holds under the grade's coupling-aware timing: without it the
-# grade's flat timing missed hold at FF by 5.6 ps, since flat timing counts the
-# port delays from a mean clock that the banks' registers pull earlier.
+# extracted hold at the fast corner read up to 15 ps below this estimate
+# without coupling. Its clock pins then take 20 ps more hold uncertainty for
+# this repair only. Under the coupling-aware timing they do not, since coupled
+# hold slack already allows for the neighbours and the routed repair follows:
+# with the extra 20 ps a ring_in bit took up to eight hold buffers, and the
+# abutted ring missed setup under coupling by 21.8 ps. The 10 ps margin stays:
+# without it the grade's flat timing missed hold at FF by 5.6 ps, since flat
+# timing counts the port delays from a mean clock that the banks' registers
+# pull earlier.
 set ring_clock_pins [get_pins u_ring.stage_one*/CLK]
 puts "ring first-stage clock pins: [llength $ring_clock_pins]"
-set_clock_uncertainty -hold 28 $ring_clock_pins
+if {!$coupling_repair} {
+  set_clock_uncertainty -hold 28 $ring_clock_pins
+}
 repair_timing -hold -hold_margin 10
 set_clock_uncertainty -hold 8 $ring_clock_pins
 

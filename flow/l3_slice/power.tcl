@@ -42,11 +42,13 @@ for {set column 0} {$column < $columns} {incr column} {
 
 # slice grid
 # M5 and M7 carry most of the spine's vertical wires, so their straps are
-# sparse, M7 more so than M5, which feeds the rails.
+# sparse, M7 more so than M5, which feeds the rails. The M5 straps are 0.216 um
+# wide, since at 0.12 um the drop under the spine's densest repairs and along
+# the south edge's bottom rows exceeded the slice's share.
 define_pdn_grid -name slice -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid slice -layer M5 -width 0.216 -spacing 2.484 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.4
 
