@@ -76,9 +76,8 @@ check-coupling-bank: ; @$(call coupling_bank,$(or $(BANK_SIGNOFF),l3_bank),$(BAN
 check-coupling-bank-eco: ; @$(call coupling_bank,l3_bank_eco,$(BANK_ECO_BUILD)/6_final.odb)
 
 # bad inputs
-# The ring outputs' setup budget is raised from 440 to 704 ps, which leaves their paths under
-# 2 ps of slack without coupling and takes them just below the worst end of the real layout with
-# it, since the slice fails the check on its own by 275.6 ps.
+# The ring outputs' setup budget is raised from 440 to 704 ps, which leaves their paths some
+# slack without coupling and none with it.
 # The func constraints are copied beside the spoiled file that they source.
 coupling_case = $(CASES_BUILD)/coupling
 .PHONY: check-case-coupling check-case-coupling-bank check-case-coupling-views
@@ -96,7 +95,7 @@ check-case-coupling-bank:
 	@$(call case_check,coupling-bank,check-coupling-bank COUPLING_BANK_SDC=$(coupling_bank_case)/l3_bank.func.sdc COUPLING_CORNERS=slow COUPLING_MISSES=/dev/null,coupling takes func slow setup slack from [0-9.]+ to -[0-9.]+ ps at res_victim_tag\[6\])
 
 # The bank's slow view with coupling, as the check writes it, has the setup checks of every
-# wr_data pin made 40 ps longer, so that the write bus into the banks becomes the slice's worst
+# wr_data pin made 200 ps longer, so that the write bus into the banks becomes the slice's worst
 # end with coupling while its slack without coupling stays above zero.
 coupling_views_case = $(CASES_BUILD)/coupling-views
 check-case-coupling-views:

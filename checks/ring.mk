@@ -100,11 +100,10 @@ check-ring-mixed: grade-ring-inputs
 	$(call ring_pair,$(RING_OTHER_NAME),$(RING_OTHER_DATABASE),$(RING_OTHER_VIEWS),$(RING_COUPLING_NAME),$(RING_COUPLING_DATABASE),$(RING_COUPLING_VIEWS),$(RING_MIXED_SDC)); \
 	test $$status = 0
 
-# The slice's layout with the wire of ring_out[4] made long, a dead end of 450 um on the free M7
-# track north of its pin, the longest such track of any bit. Without coupling the bit keeps some
-# 320 ps of setup slack, and only the coupled timing takes it below zero. The setup corner alone
-# is timed.
+# The slice's layout with the wire of ring_out[7] made long, a dead end of 450 um on the free M7
+# track north of its pin, the longest such track of any bit. Only the coupled timing takes the
+# bit below zero. The setup corner alone is timed.
 ring_coupling_case = $(CASES_BUILD)/ring-coupling
 check-case-ring-coupling:
-	@$(call case_input,ring-coupling,$(call edited_database,tests/cases/ring_coupling_output_wire_long.tcl,$(RING_COUPLING_DATABASE),$(ring_coupling_case)/l3_slice.odb,CASE_BIT=4 CASE_LENGTH=450))
-	@$(call case_check,ring-coupling,check-ring-coupling RING_COUPLING_DATABASE=$(ring_coupling_case)/l3_slice.odb RING_COUPLING_CORNERS=slow,ring setup at SS below zero at bit 4 with coupling: worst slack -[0-9.]+ ps)
+	@$(call case_input,ring-coupling,$(call edited_database,tests/cases/ring_coupling_output_wire_long.tcl,$(RING_COUPLING_DATABASE),$(ring_coupling_case)/l3_slice.odb,CASE_BIT=7 CASE_LENGTH=450))
+	@$(call case_check,ring-coupling,check-ring-coupling RING_COUPLING_DATABASE=$(ring_coupling_case)/l3_slice.odb RING_COUPLING_CORNERS=slow,ring setup at SS below zero at bit 7 with coupling: worst slack -[0-9.]+ ps)

@@ -690,10 +690,7 @@ arrival is 5% of the period, 55.6 ps.
      -
 
 The slice's mean arrival is about 20 ps earlier than in 1.0 at SS, so the chip
-tree balances the grade's slice to its own views. The four request gates of the
-spine, which clock the registers that drive each bank's ``lk_`` ports, take
-their clock through one buffer ahead of the gate, so those registers are
-clocked later than their neighbours. The grade's Liberty views include this.
+tree balances the grade's slice to its own views.
 
 .. list-table:: Power and drop of the grade in run arbitration_waits
    :header-rows: 1

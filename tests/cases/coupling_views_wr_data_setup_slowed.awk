@@ -1,6 +1,6 @@
 # Every value of the setup checks of the wr_data pins grows by the amount, in ps.
 BEGIN {
-  amount = 40
+  amount = 200
 }
 
 function slowed(line,   out) {
