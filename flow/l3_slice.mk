@@ -35,11 +35,11 @@ export BANK_CHANNEL ?= 8.64
 export SPINE_SCAN_CHAINS ?= 26
 
 # Every slice repairs under the router's coupling-aware delays, at global routing and on the
-# routed layout, against the bank's views written under them. The 900 MHz grade and the 800 MHz
-# part also repair their input registers' hold on the routed layout with a margin. The routed hold
-# repair without coupling is left for a layout built with SLICE_COUPLING_REPAIR=0.
+# routed layout, against the bank's views written under them, and repairs its input registers'
+# hold on the routed layout with a margin. The routed hold repair without coupling is left for a
+# layout built with SLICE_COUPLING_REPAIR=0.
 export SLICE_COUPLING_REPAIR ?= 1
-export SLICE_INPUT_HOLD_MARGIN ?= 0
+export SLICE_INPUT_HOLD_MARGIN ?= 15
 export SLICE_ROUTED_HOLD_MARGIN ?= 8
 slice_settings = $(strip $(SPINE_WIDTH) $(BANK_CHANNEL) $(SPINE_SCAN_CHAINS) $(THREADS) \
   $(if $(filter-out 0,$(SLICE_COUPLING_REPAIR)),coupling-repair,routed-hold-margin-$(SLICE_ROUTED_HOLD_MARGIN)) \
