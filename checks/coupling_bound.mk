@@ -48,12 +48,15 @@ coupling-bound-timer:
 	done; test $$status = 0
 
 # bad input
-# The model file of the slow corner for the worst path through one cured net of the released
-# slice, whose path fails the bound and whose model delays exceed the refined bound's at every
-# victim stage. The spoil gives the cured net's stage its delay without coupling.
+# The model file of the slow corner for the worst path through one cured net, ring_out[266], with
+# the ring outputs' setup budget raised from 440 to 704 ps as in the coupling case, so that the
+# path fails the bound. The spoil gives the cured net's stage its delay without coupling.
 coupling_bound_case = $(CASES_BUILD)/coupling-bound
+coupling_bound_case_sdc = COUPLING_BOUND_SDC=$(coupling_bound_case)/l3_slice.func.sdc
 check-case-coupling-bound:
-	@$(call case_input,coupling-bound,$(MAKE) --no-print-directory coupling-bound-model COUPLING_BOUND_CORNERS=slow \
+	@$(call case_input,coupling-bound,$(call edited_copy,tests/cases/coupling_ring_out_budget_raised.sed,constraints/l3_slice.sdc,$(coupling_bound_case)/l3_slice.sdc) && \
+	  $(call present,constraints/l3_slice.func.sdc) && cp constraints/l3_slice.func.sdc $(coupling_bound_case)/l3_slice.func.sdc && \
+	  $(MAKE) --no-print-directory coupling-bound-model COUPLING_BOUND_CORNERS=slow $(coupling_bound_case_sdc) \
 	  COUPLING_BOUND_COUNT=0 COUPLING_BOUND_CURED=tests/cases/coupling_bound_cured.nets COUPLING_BOUND_LOGS=$(coupling_bound_case)/router && \
 	  $(call edited_copy,tests/cases/coupling_bound_cured_plain.sed,$(coupling_bound_case)/router/model.slow,$(coupling_bound_case)/model.slow))
-	@$(call case_check,coupling-bound,coupling-bound-timer COUPLING_BOUND_CORNERS=slow COUPLING_BOUND_MODEL=$(coupling_bound_case),model optimistic on [0-9]+ victim stages against the refined bound of setup at SS$(comma) first [^ ]+ on path [0-9]+: [0-9.]+ ps against [0-9.]+ ps)
+	@$(call case_check,coupling-bound,coupling-bound-timer COUPLING_BOUND_CORNERS=slow $(coupling_bound_case_sdc) COUPLING_BOUND_MODEL=$(coupling_bound_case),model optimistic on [0-9]+ victim stages against the refined bound of setup at SS$(comma) first [^ ]+ on path [0-9]+: [0-9.]+ ps against [0-9.]+ ps)

@@ -36,6 +36,7 @@ run                     stage reached      WNS     TNS  hold             overflo
 ``grade_input_margin``  grade slice        +94.9   0    +9.8 (FF)        not read  not run    9,016 um2 of cells
 ``release_1.2``         all eight, release +94.9   0    +9.8 (FF)        not read  0          as above
 ``arbitration_waits``   all eight, record  +65.1   0    +10.9 (FF)       not read  0          8,656 um2 of cells
+``waiting_order``       all eight, record  +104.3  0    +9.4 (FF)        not read  0          8,974 um2 of cells
 ======================  =================  ======  ===  ===============  ========  =========  ==================
 
 The rows from ``grade_900_retime`` to ``grade_margin_10``, ``grade_input_margin``

@@ -53,64 +53,64 @@ l3_slice,bench_hit_bits_per_cycle,256
 l3_slice,bench_hit_latency_cycles,9
 l3_slice,bench_one_core_bits_per_cycle,256
 l3_slice,bench_ring_latency_cycles,2
-l3_slice,cell_area_um2,8655.56
+l3_slice,cell_area_um2,8973.63
 l3_slice,core_area_um2,167573
 l3_slice,die_area_um2,167573
 l3_slice,excepted_endpoints,0
 l3_slice,exceptions,1
-l3_slice,hold_slack_ns,0.01093
+l3_slice,hold_slack_ns,0.009404
 l3_slice,period_ns,1.25
-l3_slice,power_mw,332.441
-l3_slice,setup_slack_ns,0.06508
-l3_slice,synth_cells,33252
-l3_slice,timed_endpoints,56674
-l3_slice,wire_length_um,1.0601e+06
+l3_slice,power_mw,334.451
+l3_slice,setup_slack_ns,0.10432
+l3_slice,synth_cells,34317
+l3_slice,timed_endpoints,57082
+l3_slice,wire_length_um,1.07215e+06
 l3_slice_800,bench_hit_bits_per_cycle,256
 l3_slice_800,bench_hit_latency_cycles,9
 l3_slice_800,bench_one_core_bits_per_cycle,256
 l3_slice_800,bench_ring_latency_cycles,2
-l3_slice_800,cell_area_um2,9167.1
+l3_slice_800,cell_area_um2,9070.13
 l3_slice_800,core_area_um2,167573
 l3_slice_800,die_area_um2,167573
 l3_slice_800,excepted_endpoints,0
 l3_slice_800,exceptions,1
-l3_slice_800,hold_slack_ns,0.007623
+l3_slice_800,hold_slack_ns,0.010998
 l3_slice_800,period_ns,1.25
-l3_slice_800,power_mw,333.544
-l3_slice_800,setup_slack_ns,0.103617
-l3_slice_800,synth_cells,33220
-l3_slice_800,timed_endpoints,56674
-l3_slice_800,wire_length_um,1.06664e+06
+l3_slice_800,power_mw,334.153
+l3_slice_800,setup_slack_ns,0.154358
+l3_slice_800,synth_cells,34218
+l3_slice_800,timed_endpoints,57082
+l3_slice_800,wire_length_um,1.0727e+06
 l3_slice_900,bench_hit_bits_per_cycle,256
 l3_slice_900,bench_hit_latency_cycles,9
 l3_slice_900,bench_one_core_bits_per_cycle,256
 l3_slice_900,bench_ring_latency_cycles,2
-l3_slice_900,cell_area_um2,9002.52
+l3_slice_900,cell_area_um2,9075.32
 l3_slice_900,core_area_um2,167573
 l3_slice_900,die_area_um2,167573
 l3_slice_900,excepted_endpoints,0
 l3_slice_900,exceptions,1
-l3_slice_900,hold_slack_ns,0.010094
+l3_slice_900,hold_slack_ns,0.007236
 l3_slice_900,period_ns,1.111
-l3_slice_900,power_mw,374.79
-l3_slice_900,setup_slack_ns,0.066119
-l3_slice_900,synth_cells,33624
-l3_slice_900,timed_endpoints,56674
-l3_slice_900,wire_length_um,1.05108e+06
+l3_slice_900,power_mw,375.638
+l3_slice_900,setup_slack_ns,0.085303
+l3_slice_900,synth_cells,34358
+l3_slice_900,timed_endpoints,57082
+l3_slice_900,wire_length_um,1.08852e+06
 l3_slice_eco,bench_hit_bits_per_cycle,256
 l3_slice_eco,bench_hit_latency_cycles,9
 l3_slice_eco,bench_one_core_bits_per_cycle,256
 l3_slice_eco,bench_ring_latency_cycles,2
-l3_slice_eco,cell_area_um2,8655.56
+l3_slice_eco,cell_area_um2,8973.63
 l3_slice_eco,core_area_um2,167573
 l3_slice_eco,die_area_um2,167573
 l3_slice_eco,excepted_endpoints,0
 l3_slice_eco,exceptions,1
-l3_slice_eco,hold_slack_ns,0.01093
+l3_slice_eco,hold_slack_ns,0.009404
 l3_slice_eco,period_ns,1.25
-l3_slice_eco,power_mw,332.5
-l3_slice_eco,setup_slack_ns,0.06508
-l3_slice_eco,synth_cells,33252
-l3_slice_eco,timed_endpoints,56674
+l3_slice_eco,power_mw,334.632
+l3_slice_eco,setup_slack_ns,0.10432
+l3_slice_eco,synth_cells,34317
+l3_slice_eco,timed_endpoints,57082
 l3_slice_eco,top_changed_cells,0
-l3_slice_eco,wire_length_um,1.0601e+06
+l3_slice_eco,wire_length_um,1.07215e+06
