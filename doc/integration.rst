@@ -9,7 +9,7 @@ and the structure behind them in the Slice plan. These notes give what the chip
 must do around the slice, and what the hand-off views contain.
 
 Layout figures below are read from the final layouts of both levels at the
-current revision. Sign-off figures are those of run ``arbitration_waits``.
+current revision. Sign-off figures are those of run ``waiting_order``.
 
 Outlines and pins
 -----------------
@@ -168,13 +168,11 @@ The segment takes exactly two cycles through the slice, and its flops are
 neither reset nor gated.
 
 A column of slices runs at the clock of its slowest slice. A 900 MHz grade
-slice may sit above a slice of the 1.0 configuration at 1.25 ns, but a 1.0
-slice above a grade slice misses the ring's setup with coupling at one bit,
-which the open list holds as ``ring:l3_slice:l3_slice_900``. The project's
+slice may sit above or below a slice of the 1.0 configuration at 1.25 ns. The project's
 check ``check-ring-mixed`` times both orders under the 1.0 constraints, each
 slice on its own layout with its own bank views and its own clock arrival,
 plainly and with the router's coupling-aware delays. It takes both ``clk``
-pins to see the edge at the same time. Run ``arbitration_waits`` read these
+pins to see the edge at the same time. Run ``waiting_order`` read these
 worst slacks.
 
 .. list-table:: Mixed pairs at 1.25 ns, worst slack
@@ -187,20 +185,20 @@ worst slacks.
      - setup at SS, plain
      - hold at FF, plain
    * - ``l3_slice`` into ``l3_slice_900``
-     - -12.6 ps (bit 250)
-     - 120.4 ps (bit 121)
-     - 282.1 ps
-     - 191.5 ps
+     - 56.2 ps (bit 151)
+     - 133.8 ps (bit 0)
+     - 360.9 ps
+     - 192.9 ps
    * - ``l3_slice_900`` into ``l3_slice``
-     - 163.7 ps (bit 109)
-     - 48.1 ps (bit 83)
-     - 476.1 ps
-     - 127.5 ps
+     - 229.3 ps (bit 33)
+     - 35.7 ps (bit 297)
+     - 506.7 ps
+     - 106.9 ps
 
 The plain figures are the same check's, on the router's extraction without
 coupling. A chip tree that balances each slice to its own views brings the two
-``clk`` pins about 20 ps apart at SS, since the two trees differ by that much
-(513.3 against 493.4 ps). Each layout is extracted alone, so couplings across
+``clk`` pins about 80 ps apart at SS, since the two trees differ by that much
+(543.0 against 462.0 ps). Each layout is extracted alone, so couplings across
 the boundary between two slices are not seen.
 
 Other ports
@@ -241,7 +239,7 @@ pins, and an M8 and M9 mesh. M8 and M9 carry power only.
      - 4.32
      - VSS at y = 1.08, VDD 0.384 further
    * - slice M5, spine and channel
-     - 0.12
+     - 0.216
      - 5.4
      - VSS at x = 2.7, VDD 2.7 further
    * - slice M6, spine and channel
@@ -308,7 +306,7 @@ on every port bit. The ring's first stage shares its clock leaves with other
 registers and is not clocked ahead. The sign-off limit on the distance of any
 port register from the mean is 62.5 ps.
 
-.. list-table:: Clock at the registers in run arbitration_waits
+.. list-table:: Clock at the registers in run waiting_order
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -319,18 +317,18 @@ port register from the mean is 62.5 ps.
      - clock slew, worst at a register
    * - ``l3_slice``
      - SS
-     - 513.3 ps
-     - 45.7 ps
+     - 543.0 ps
+     - 58.2 ps
      -
    * - ``l3_slice``
      - TT
-     - 390.7 ps
-     - 43.1 ps
-     - 32.2 ps
+     - 414.9 ps
+     - 42.0 ps
+     - 36.1 ps
    * - ``l3_slice``
      - FF
-     - 320.9 ps
-     - 43.4 ps
+     - 341.1 ps
+     - 32.5 ps
      -
    * - ``l3_bank``
      - SS
@@ -351,7 +349,7 @@ port register from the mean is 62.5 ps.
 The slice's figures are those of the spine's registers, counted from the
 slice's ``clk`` pin, with the banks timed by their views. The bank's figures
 count from the bank's own ``clk`` pin. The spread of all register arrivals that
-the sign-off reports is 91.9 ps in the slice and 41.5 ps in the bank. Clock
+the sign-off reports is 95.6 ps in the slice and 41.5 ps in the bank. Clock
 slew is judged at TT only.
 
 Port budgets
@@ -649,7 +647,7 @@ and out, which leaves it 273 ps from pin to register after the setup
 uncertainty. The sign-off's limit on a port register's distance from the mean
 arrival is 5% of the period, 55.6 ps.
 
-.. list-table:: Clock at the registers of the grade in run arbitration_waits
+.. list-table:: Clock at the registers of the grade in run waiting_order
    :header-rows: 1
    :widths: 18 12 24 24 22
 
@@ -660,18 +658,18 @@ arrival is 5% of the period, 55.6 ps.
      - clock slew, worst at a register
    * - ``l3_slice``
      - SS
-     - 493.4 ps
-     - 35.8 ps
+     - 462.0 ps
+     - 31.0 ps
      -
    * - ``l3_slice``
      - TT
-     - 376.5 ps
-     - 23.0 ps
-     - 29.1 ps
+     - 352.5 ps
+     - 30.5 ps
+     - 32.8 ps
    * - ``l3_slice``
      - FF
-     - 310.0 ps
-     - 22.8 ps
+     - 290.2 ps
+     - 29.9 ps
      -
    * - ``l3_bank``
      - SS
@@ -689,10 +687,10 @@ arrival is 5% of the period, 55.6 ps.
      - 7.8 ps
      -
 
-The slice's mean arrival is about 20 ps earlier than in 1.0 at SS, so the chip
+The slice's mean arrival is about 80 ps earlier than in 1.0 at SS, so the chip
 tree balances the grade's slice to its own views.
 
-.. list-table:: Power and drop of the grade in run arbitration_waits
+.. list-table:: Power and drop of the grade in run waiting_order
    :header-rows: 1
    :widths: 40 30 30
 
@@ -701,21 +699,20 @@ tree balances the grade's slice to its own views.
      - ``l3_slice_900``
    * - power at TT on the workload
      - 89.0 mW
-     - 374.8 mW, each bank at 88.9 mW
+     - 375.6 mW, each bank at 88.9 mW
    * - accessed macro power
      - 5.63 mW (256x128), 3.38 mW (256x64 and 64x256)
      -
    * - static drop, VDD and VSS
      - 0.53% and 0.55% (limit 0.7%)
-     - 0.86% and 0.82% (limit 1.8%)
+     - 0.76% and 0.65% (limit 1.8%)
 
-Across an abutment the ring has 340.4 ps of setup slack at SS and 151.8 ps of
+Across an abutment the ring has 408.7 ps of setup slack at SS and 134.4 ps of
 hold slack at FF between two grade slices, timed by the project's ring check,
-and 40.9 ps and 108.1 ps with the router's coupling-aware delays. With those
+and 124.8 ps and 75.5 ps with the router's coupling-aware delays. With those
 delays and the banks read as views written under them, the grade's final slice
-misses setup by 29.2 ps on the request gates' enables and meets hold by
-+8.9 ps, an open item (``coupling:l3_slice_900``). Flat timing of both levels
-reads +59.5 ps of setup at SS and +9.5 ps of hold at FF. Its hand-off files lie
+meets setup by +10.5 ps and hold by +4.7 ps. Flat timing of both levels reads
++59.5 ps of setup at SS and +7.3 ps of hold at FF. Its hand-off files lie
 under ``grade_900`` with the names of the 1.0 files, the bank's budgets and the
 flat timing reports included.
 

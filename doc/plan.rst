@@ -388,7 +388,7 @@ M7 straps, since its signals need M7.
      - pitch (um)
      - first strap (um)
    * - M5, spine and channel
-     - 0.12
+     - 0.216
      - 5.4
      - VSS at x = 2.7, VDD 2.7 further
    * - M6, spine and channel
@@ -591,8 +591,17 @@ failed by 5.6 ps (run ``grade_900_skew_hold``). With it, the registers that
 capture the slice's inputs still missed by 1.2 ps, since sign-off's parasitics
 also clock the south edge's leaves up to 13 ps later than the router's
 extraction. The routed repair therefore gives those registers' clock pins
-15 ps more hold uncertainty, as global routing gives the ring's first stage
-20 ps. Release 1.0's levels are built as before.
+15 ps more hold uncertainty. Global routing gives the ring's first stage 20 ps
+more only in a layout repaired without coupling. Under the model that margin
+was paid twice: a ``ring_in`` bit took up to eight hold buffers, and a 1.0
+slice's abutted ring missed setup under coupling by 21.8 ps.
+
+Every slice configuration now repairs under the model, the 1.0 slice and its
+ECO included, against its bank's views written under it. Laid out on this
+revision's RTL with plain repairs, the 1.0 slice read -307.7 ps of setup under
+the model on the write bus into ``u_bank_nw`` (run record ``waiting_order``).
+The 1.0 bank and the ECO bank keep their released layouts, repaired without
+the model.
 
 The ring between two abutted slices is one path of this design's own halves,
 stage 2 to ``ring_out`` in one slice and ``ring_in`` to stage 1 in the next.
@@ -607,9 +616,9 @@ The sign-off timer applies no crosstalk. The project's coupling check stands
 beside it and times each final layout with the router's coupling-aware delays,
 which put a late edge off and bring an early edge sooner by the share of its
 net's capacitance that couples to neighbours switching at the same time. These
-delays are the router's own estimate and not a sign-off analysis. The 1.0 flow
-repairs without them, so ``l3_slice`` and ``l3_slice_eco`` meet sign-off and
-fail the coupling check, and both stand in the open list.
+delays are the router's own estimate and not a sign-off analysis. The banks of
+the 1.0 flow were repaired without them, so ``l3_bank`` and ``l3_bank_eco``
+meet sign-off and fail the coupling check, and both stand in the open list.
 
 The 800 MHz part is the production function, ``l3_bank_800`` inside
 ``l3_slice_800``. Its bank is a second scripted ECO on the routed database of
@@ -637,7 +646,7 @@ against the bank's views written under it.
      - the locked limits of release 1.0, at 1.25 ns
      - the same
    * - coupling check, setup at SS and hold at FF
-     - fails on both levels, open
+     - the bank fails, open, and the slice meets
      - at least 0 ps on both levels, across the bank boundary and across the
        abutted ring
    * - changed instances, counted from the signed-off ``l3_bank``
@@ -717,7 +726,7 @@ Targets
 800 MHz part, with its own rows in the open list and its own column in the
 README, so that an open item of the part leaves the others as signed off. For
 the bank's cures see the run record ``part_800``, and for the part's slice the
-run record ``arbitration_waits``.
+run records ``arbitration_waits`` and ``waiting_order``.
 
 Derived sizes and margins
 -------------------------
@@ -957,10 +966,9 @@ models.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The sign-off's mutation draw leaves six survivors over both levels. Five were
+The sign-off's mutation draw leaves five survivors over both levels. Each was
 planted by hand and traced, and none of them changes a value at the ports that
-its bench drives, so no test of those ports can catch it. The sixth was
-planted in the wait bench and not traced further.
+its bench drives, so no test of those ports can catch it.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -990,14 +998,6 @@ planted in the wait bench and not traced further.
      - An entry installs only after its evict is done, and only a new result,
        which also ends the install, sets the evict again, so the removed term
        is always zero when it is read.
-   * - slice
-     - demand queue 4 taking bank 0 as free in the cycle after a grant to it
-     - With the wait bench's reads moved to bank 0, the mutant changed only
-       the order in which core 4's reads were answered, and every response
-       kept its value. The Slice interface leaves the order of one queue's
-       lookups to different lines open (section Order and conflicts), and the
-       slice testbench is held fixed by the sign-off's lock check, so no run of
-       it was added.
    * - slice
      - in bank SE, lookups accepted before ``init_done``
      - The spine takes no request and no fill until all four banks have
